@@ -20,7 +20,10 @@ checked with rumur. ``make model`` runs ``model/run.sh``, which is kept outside
 CI, on 4 threads with a limit of 300 s for each run.
 
 Both models work at the smallest size at which requests collide: doublewords
-DW0 and DW1, in banks 0 and 1. Each model checks the following:
+DW0 and DW1, in banks 0 and 1. The pipeline model also starts with both
+doublewords in bank 0, the smallest size at which a read and a write of
+different doublewords want one bank in the same cycle. Each model checks the
+following:
 
 - data: a read or atomic reads the value left by the latest earlier write or
   atomic to that doubleword in request order, writes to one doubleword land in
@@ -29,6 +32,9 @@ DW0 and DW1, in banks 0 and 1. Each model checks the following:
   count equals its doublewords not yet acknowledged, and an acknowledge never
   names an idle entry;
 - order: a held request waits only for entries older than itself;
+- turns (pipeline model): a bank takes one executor request a cycle, and a
+  read or atomic in the dispatch register is never held back by write
+  doublewords in two cycles running;
 - deadlock: no reachable state lacks a move to a different state, and from
   every state a state with every request complete can be reached.
 
@@ -63,7 +69,10 @@ executor requests oldest first and takes fabric writes in any interleaving.
 The fabric sends one write to either doubleword at any time. Memory holds the
 written value and, beside it, the number of the last RapidIO write, so that a
 fabric write may land before or after any RapidIO access without hiding an
-order fault. The messages and the states that accept them are listed below.
+order fault. The write engine and the dispatch of a read or atomic are separate
+steps taken in any order, so every order in which they reach one bank queue is
+explored, the order that the turns of rule 8 (section 4) give included. The
+messages and the states that accept them are listed below.
 
 +-----------------------+----------------------+-------------------------------+
 | Message               | Receiver             | Accepted in                   |
@@ -85,8 +94,8 @@ Each message step is one indivisible action, so the model says nothing about
 cycle timing, which the pipeline model covers. An atomic is one bank step, so
 its indivisibility against the fabric is taken as given. Fabric reads, the
 payload buffer, egress credits and window changes are not modelled. One fabric
-write was kept because two raised the state count to more than 34 million,
-which did not finish in 300 s.
+write was kept because two raised the state count to more than 34 million in a
+trial, which did not finish in 300 s. The run of that trial was not recorded.
 
 3. Pipeline model
 =================
@@ -115,10 +124,17 @@ holds the stages and tables below.
 +---------------------+----------------------------------------------------------+
 | write engine        | committed writes oldest first, one doubleword per cycle  |
 +---------------------+----------------------------------------------------------+
-| bank queues         | 4 requests each, oldest first, atomic holds t to t+2     |
+| bank queues         | 8 requests each, oldest first, atomic holds t to t+2     |
++---------------------+----------------------------------------------------------+
+| turn register       | one bit, flipped in every cycle in which the write       |
+|                     | engine and the dispatch register want one bank           |
 +---------------------+----------------------------------------------------------+
 | write acknowledges  | one register per bank, counted in the next cycle         |
 +---------------------+----------------------------------------------------------+
+
+The model starts with DW0 and DW1 in banks 0 and 1, or with both in bank 0.
+A restart keeps that choice and the turn register, so later runs begin with
+either turn.
 
 An entry taken in cycle t is seen by the lookup in t+1, and an entry freed in
 cycle t is still seen in t. No other bypass exists. A write takes its entry at
@@ -131,9 +147,20 @@ two-doubleword write is the case that exercises the count.
 
 Cut writes never reach the lookup and are checked in the message model. Stages
 0 to 2, the payload buffer, egress credits, responses and priorities are left
-out. The queues are deep enough never to stall, so the stall for a full held
-queue is not exercised. Five requests per run gave more than 1.4 million
-states, and the liveness check then ran past 300 s, so four are checked.
+out. The queues are deep enough never to stall, so the stalls for a full held
+queue and a full bank queue are not exercised. A bank queue has 8 places in
+the model against 4 in the RTL, because with one bank all 8 doublewords of
+four requests can wait there behind fabric traffic. The turn is modelled at
+the input of the bank queues only. The three-place doubleword queue between
+the payload buffer and the banks, the queue's registered ready and the credit
+check of a read are left out, and with them the response timing, so the gap
+in a response that the bench run ``held_bank`` found cannot show in the
+model. Five requests per run with two banks gave more than 1.4 million
+states in a trial, and the liveness check then ran past 300 s, so four are
+checked. The run of that trial was not recorded. At four requests the
+dispatch register never meets write doublewords to its bank in two cycles
+running, so the property that it is never held back twice in a row can fail
+only at five requests (section 5.2).
 
 3.3 Switches
 ------------
@@ -185,8 +212,12 @@ keep.
    bank write acknowledge and is freed, and an NWRITE_R answered, at zero.
 8. The write engine sends no doubleword of a write while an older read or
    atomic is in the lookup register, the held queue or the dispatch register.
-   When the write engine and the dispatch register reach one bank queue in the
-   same cycle, the write goes first, because the read is then the younger.
+   When the write engine and the dispatch register want one bank in the same
+   cycle, only one of them sends. A one-bit turn register, 0 after reset,
+   gives the bank to the write at 0 and to the read or atomic at 1, and flips
+   in every such cycle. The order between the two is free, because a read or
+   atomic that overlaps an older write is still held, and the write engine
+   waits for every older read and atomic.
 
 Rule 6 differs from the design specification, which lets an atomic's entry
 match until the atomic is dispatched. Order needs no match on an atomic,
@@ -197,9 +228,14 @@ write waits for it in the write engine.
 5. Results
 ==========
 
-The runs of ``make model`` are listed below, with 4 threads on the shared build
-machine. The state counts of failing runs change from run to run, because the
-threads reach the first error in a different order.
+Every run uses 4 threads on the shared build machine. The state counts of
+failing runs change from run to run, because the threads reach the first
+error in a different order.
+
+5.1 First run
+-------------
+
+The runs of ``make model`` on the models of commit 7b91a9e are listed below.
 
 +----------------------+----------+------------+------------------------------------------+
 | Run                  | States   | Time (s)   | Result                                   |
@@ -228,6 +264,99 @@ threads reach the first error in a different order.
 | pipeline_atomicmatch | <100000  | <1         | held request waits for an atomic         |
 |                      |          |            | (required)                               |
 +----------------------+----------+------------+------------------------------------------+
+
+5.2 Run after commit c5ef4b1
+----------------------------
+
+Commit c5ef4b1 lets a read or atomic and a write doubleword that want one bank
+take turns (rule 8), where the pipeline model had sent both in one cycle with
+the write first. A copy of that model with an assertion on such a cycle found
+none, because with one doubleword in each bank a read that wants the write's
+bank overlaps the write and is still held. The old rule had therefore never
+been exercised. The pipeline model now has the turn register, the start state
+with both doublewords in bank 0 and the properties of turns (section 1). The
+message model needed no change (section 2.1).
+
+``make model`` (``bash model/run.sh``) then ran on the models of this change
+with Rumur v2025.02.02-1 and GCC 12.4.0, on 4 threads with a limit of 300 s for
+each run. It took 4 minutes 7 seconds and passed. The runs are listed below.
+
++----------------------+-----------+-------------+----------+--------------------------------------+
+| Run                  | States    | Rules fired | Time (s) | Result                               |
++======================+===========+=============+==========+======================================+
+| messages             | 4,558,401 |  17,291,998 |      110 | no error                             |
++----------------------+-----------+-------------+----------+--------------------------------------+
+| pipeline             |   473,094 |   1,157,100 |       32 | no error                             |
++----------------------+-----------+-------------+----------+--------------------------------------+
+| messages_priority    |    66,511 |     180,127 |        0 | read passed a write (required)       |
++----------------------+-----------+-------------+----------+--------------------------------------+
+| messages_header      |       381 |         423 |        0 | write owns an entry before its last  |
+|                      |           |             |          | beat (required)                      |
++----------------------+-----------+-------------+----------+--------------------------------------+
+| pipeline_maskfree    |    23,947 |      31,864 |        1 | held request waits for a younger     |
+|                      |           |             |          | entry (required)                     |
++----------------------+-----------+-------------+----------+--------------------------------------+
+| pipeline_nosticky    |   101,419 |     169,654 |        1 | held request waits for a younger     |
+|                      |           |             |          | entry (required)                     |
++----------------------+-----------+-------------+----------+--------------------------------------+
+| pipeline_lastword    |    21,068 |      27,799 |        0 | write answered before its            |
+|                      |           |             |          | doublewords were written (required)  |
++----------------------+-----------+-------------+----------+--------------------------------------+
+| pipeline_bypass      |    22,359 |      27,835 |        1 | held request waits for a younger     |
+|                      |           |             |          | entry (required)                     |
++----------------------+-----------+-------------+----------+--------------------------------------+
+| pipeline_atomicmatch |     1,125 |       1,360 |        0 | held request waits for an atomic     |
+|                      |           |             |          | (required)                           |
++----------------------+-----------+-------------+----------+--------------------------------------+
+
+The message model gave the counts of the first run again. The pipeline model
+grew from 183,302 to 473,094 states with its second start state.
+
+The properties of turns were seen to fail on temporary copies of the pipeline
+model, each with one change, which were run once in the same way and are not
+part of ``make model``. They are listed below.
+
++----------------------------------------------+-----------+----------+--------------------------------+
+| Copy of the pipeline model                   | States    | Time (s) | Result                         |
++==============================================+===========+==========+================================+
+| model before this change, with an assertion  |   183,302 |       12 | no error, so no such cycle     |
+| on a write and a read that want one bank in  |           |          |                                |
+| a cycle                                      |           |          |                                |
++----------------------------------------------+-----------+----------+--------------------------------+
+| assertion on such a cycle                    |   153,347 |        1 | cycle reached                  |
++----------------------------------------------+-----------+----------+--------------------------------+
+| assertion on a turn won by the read          |   368,733 |        4 | turn reached                   |
++----------------------------------------------+-----------+----------+--------------------------------+
+| both sent in one cycle, the write first, as  |   132,060 |        1 | two requests for one bank in a |
+| in the model before this change              |           |          | cycle                          |
++----------------------------------------------+-----------+----------+--------------------------------+
+| the write always first, as in the dispatch   |   471,672 |       32 | no error                       |
+| before commit c5ef4b1                        |           |          |                                |
++----------------------------------------------+-----------+----------+--------------------------------+
+| turn register never flips                    |   327,487 |       23 | no error                       |
++----------------------------------------------+-----------+----------+--------------------------------+
+| the write always first, five requests, one   |   775,017 |        8 | read held back by writes twice |
+| bank                                         |           |          | in a row                       |
++----------------------------------------------+-----------+----------+--------------------------------+
+| turn register never flips, five requests,    |   619,331 |        7 | read held back by writes twice |
+| one bank                                     |           |          | in a row                       |
++----------------------------------------------+-----------+----------+--------------------------------+
+| safe model, five requests, one bank          | 2,141,574 |      201 | no error                       |
++----------------------------------------------+-----------+----------+--------------------------------+
+| write engine not waiting for an older read   |    15,060 |        0 | read returned the wrong value  |
+| in the dispatch register                     |           |          |                                |
++----------------------------------------------+-----------+----------+--------------------------------+
+
+At four requests a return to the write-first rule passes, because the
+dispatch register never meets write doublewords to its bank in two cycles
+running (section 3.2). The copy at five requests finds it with two NREADs of
+DW0..1, two writes of DW0 and an NREAD of DW1, all in bank 0. The older reads
+hold both writes in the write engine, and once the second read has sent its
+last doubleword the writes take the bank in two cycles running while the NREAD
+of DW1 waits in the dispatch register. The bench run ``held_bank`` covers this
+case at the ports. The run leaves out what section 3.2 lists, in particular
+the three-place doubleword queue, the credits and the response timing, so the
+gap that the turns remove is not itself checked by the model.
 
 6. Counterexamples
 ==================

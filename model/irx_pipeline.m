@@ -6,7 +6,7 @@ const
   ENTRIES  : 3;
   REQUESTS : 4;
   HELD     : 3;
-  BANKQ    : 4;
+  BANKQ    : 8;
 
   -- 0 safe, 1 masks cleared by free events only, 2 masks never cleared,
   -- 3 write freed by the acknowledge of its last doubleword,
@@ -44,6 +44,7 @@ type
 
   BankRequest : record
     kind   : Kind;
+    word   : Word;
     seq    : Seq;
     expect : Seq;
     entry  : Entry;
@@ -87,9 +88,23 @@ var
   lastWriter : Values;
   issued     : Seq;
 
+  -- one start state puts both doublewords in bank 0, where reads and
+  -- writes to different doublewords can want the bank in one cycle
+  oneBank    : boolean;
+  readTurn   : boolean;
+  readWaited : boolean;
+
 -- ----------------------------------------------------------------------------
 -- Helpers
 -- ----------------------------------------------------------------------------
+
+function bankOf(w : Word) : Word;
+begin
+  if oneBank then
+    return 0;
+  end;
+  return w;
+end;
 
 function overlaps(first : Word; last : Word; entry : TrackerEntry) : boolean;
 begin
@@ -174,23 +189,27 @@ begin
 end;
 
 procedure push(w : Word; kind : Kind; seq : Seq; expect : Seq; e : Entry);
-var n : 0..BANKQ;
+var
+  b : Word;
+  n : 0..BANKQ;
 begin
-  n := bank[w].count;
+  b := bankOf(w);
+  n := bank[b].count;
   assert n < BANKQ "bank queue overflow";
-  bank[w].slot[n].kind := kind;
-  bank[w].slot[n].seq := seq;
+  bank[b].slot[n].kind := kind;
+  bank[b].slot[n].word := w;
+  bank[b].slot[n].seq := seq;
   if kind = WRITE then
-    undefine bank[w].slot[n].expect;
+    undefine bank[b].slot[n].expect;
   else
-    bank[w].slot[n].expect := expect;
+    bank[b].slot[n].expect := expect;
   end;
   if kind = READ then
-    undefine bank[w].slot[n].entry;
+    undefine bank[b].slot[n].entry;
   else
-    bank[w].slot[n].entry := e;
+    bank[b].slot[n].entry := e;
   end;
-  bank[w].count := n + 1;
+  bank[b].count := n + 1;
 end;
 
 procedure pop(w : Word);
@@ -245,6 +264,11 @@ var
   lookedFree   : boolean;
   lookupFree   : boolean;
   stall        : boolean;
+  writeReady   : boolean;
+  writeSend    : boolean;
+  readSend     : boolean;
+  conflict     : boolean;
+  word         : Word;
   e            : Entry;
   found        : boolean;
   request      : Request;
@@ -284,43 +308,60 @@ begin
   end;
 
   -- banks
-  for w : Word do
-    if w = 0 then stall := stall0; else stall := stall1; end;
-    if bank[w].phase = 1 then
-      bank[w].phase := 2;
-    elsif bank[w].phase = 2 then
-      memory[w] := bank[w].atomic.seq;
-      ack[w].valid := true;
-      ack[w].entry := bank[w].atomic.entry;
-      undefine bank[w].atomic;
-      bank[w].phase := 0;
-    elsif bank[w].count > 0 then
+  for b : Word do
+    if b = 0 then stall := stall0; else stall := stall1; end;
+    if bank[b].phase = 1 then
+      bank[b].phase := 2;
+    elsif bank[b].phase = 2 then
+      memory[bank[b].atomic.word] := bank[b].atomic.seq;
+      ack[b].valid := true;
+      ack[b].entry := bank[b].atomic.entry;
+      undefine bank[b].atomic;
+      bank[b].phase := 0;
+    elsif bank[b].count > 0 then
       if stall then
-        bank[w].fabric := true;
+        bank[b].fabric := true;
       else
-        bank[w].fabric := false;
-        switch bank[w].slot[0].kind
+        bank[b].fabric := false;
+        word := bank[b].slot[0].word;
+        switch bank[b].slot[0].kind
         case READ:
-          assert memory[w] = bank[w].slot[0].expect "read returned the wrong value";
+          assert memory[word] = bank[b].slot[0].expect "read returned the wrong value";
         case ATOMIC:
-          assert memory[w] = bank[w].slot[0].expect "atomic read the wrong value";
-          bank[w].atomic := bank[w].slot[0];
-          bank[w].phase := 1;
+          assert memory[word] = bank[b].slot[0].expect "atomic read the wrong value";
+          bank[b].atomic := bank[b].slot[0];
+          bank[b].phase := 1;
         case WRITE:
-          assert memory[w] < bank[w].slot[0].seq "writes landed out of order";
-          memory[w] := bank[w].slot[0].seq;
-          ack[w].valid := true;
-          ack[w].entry := bank[w].slot[0].entry;
+          assert memory[word] < bank[b].slot[0].seq "writes landed out of order";
+          memory[word] := bank[b].slot[0].seq;
+          ack[b].valid := true;
+          ack[b].entry := bank[b].slot[0].entry;
         end;
-        pop(w);
+        pop(b);
       end;
     end;
   end;
 
+  -- turns at a shared bank
+  writeReady := false;
+  if engine.count > 0 then
+    writeReady := !olderUnsent(tracker[engine.entry[0]].seq);
+  end;
+  conflict := writeReady & dispatch.full & bankOf(engine.word) = bankOf(dispatch.word);
+  writeSend := writeReady & !(conflict & readTurn);
+  readSend := dispatch.full & !(conflict & !readTurn);
+  if conflict then
+    readTurn := !readTurn;
+  end;
+  assert !(writeSend & readSend & bankOf(engine.word) = bankOf(dispatch.word))
+    "two requests for one bank in a cycle";
+  assert !(readWaited & dispatch.full & !readSend) "read held back by writes twice in a row";
+  readWaited := dispatch.full & !readSend;
+
   -- write engine
   if engine.count > 0 then
     e := engine.entry[0];
-    if !olderUnsent(tracker[e].seq) then
+    if writeSend then
       push(engine.word, WRITE, tracker[e].seq, 0, e);
       if engine.word = tracker[e].last then
         for i : 0..ENTRIES-2 do
@@ -343,7 +384,7 @@ begin
 
   -- dispatch register
   dispatchFree := !dispatch.full;
-  if dispatch.full then
+  if readSend then
     request := dispatch.request;
     push(dispatch.word, request.kind, request.seq, request.expect[dispatch.word], request.entry);
     if dispatch.word = request.last then
@@ -549,9 +590,14 @@ begin
   issued := 0;
 end;
 
+ruleset together : boolean do
 startstate "reset"
 begin
+  oneBank := together;
+  readTurn := false;
+  readWaited := false;
   reset();
+end;
 end;
 
 rule "restart"

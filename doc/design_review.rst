@@ -12,8 +12,10 @@ Lisnaskea-IRX design review
 The plan was reviewed before design work, from the requirements and the plan
 alone. The review worked concrete cases through the plan step by step,
 recomputed its budgets from the kit's views, and reported only faults that it
-could show with a failing case. The plan was then fixed. Each finding is
-listed below with its severity, the fix and the test or run that covers it.
+could show with a failing case. The figures in its cases are the review's
+estimates, worked from the plan and the kit's views, and no run measured
+them. The plan was then fixed. Each finding is listed below with its
+severity, the fix and the test or run that covers it.
 Bench tests are runs of the testbench named by their ``+test`` option, and
 ``+test=ordering`` runs 8 rounds. ``make model`` runs
 the two ordering models, ``make check-floorplan`` holds the placed design to
@@ -181,19 +183,19 @@ or run that covers it. The design specification states the resulting design.
 |                        | run about 6 cycles apart instead of 3.   | atomics.                                 |                                |
 +------------------------+------------------------------------------+------------------------------------------+--------------------------------+
 | Egress start rule and  | Four-state run of ``+test=workload``,    | The link side starts a packet only when  | ``+test=workload`` in both     |
-| credit split           | seed 1. The link side had started a      | the whole packet or at least 8 beats are | simulators (``nread_cycles``   |
-|                        | 256-byte NREAD response on its header    | in the egress FIFO. Credit limits by     | of 32)                         |
-|                        | and first doubleword, a bank delayed by  | kind (13, 14 and 15 in use) let all 16   |                                |
-|                        | an atomic and fabric traffic let the     | entries be used.                         |                                |
-|                        | FIFO run dry, and the response had a gap |                                          |                                |
-|                        | of one cycle.                            |                                          |                                |
+| credit split           | seed 1, in r02. The link side had        | the whole packet or at least 8 beats are | simulators (``nread_cycles``   |
+|                        | started a 256-byte NREAD response on its | in the egress FIFO. Credit limits by     | of 32 in r02, and in the       |
+|                        | header and first doubleword, a bank      | kind (13, 14 and 15 in use) let all 16   | sign-off bench of r09)         |
+|                        | delayed by an atomic and fabric traffic  | entries be used.                         |                                |
+|                        | let the FIFO run dry, and the response   |                                          |                                |
+|                        | had a gap of one cycle.                  |                                          |                                |
 +------------------------+------------------------------------------+------------------------------------------+--------------------------------+
-| Dispatch-blocked       | ``+test=workload``. A read that the      | Such a request moves into the held queue | ``+test=workload``             |
-| requests into the held | dispatch register could not take stopped | with a clear mask and leaves in order.   | (``swrite_cycles`` of 32 in    |
-| queue                  | the window stage, and an SWRITE took 33  | ``STATUS[15:8]`` counts every request in | both simulators)               |
-|                        | link cycles against 32.                  | the queue.                               |                                |
+| Dispatch-blocked       | ``+test=workload`` in r02. A read that   | Such a request moves into the held queue | ``+test=workload``             |
+| requests into the held | the dispatch register could not take     | with a clear mask and leaves in order.   | (``swrite_cycles`` of 32 in    |
+| queue                  | stopped the window stage, and an SWRITE  | ``STATUS[15:8]`` counts every request in | r02, and in the sign-off bench |
+|                        | took 33 link cycles against 32.          | the queue.                               | of r09)                        |
 +------------------------+------------------------------------------+------------------------------------------+--------------------------------+
-| Tie-off pins north     | Every macro has used port 1 pins         | The corridor of 23.26 um runs over every | ``make check-floorplan``       |
+| Tie-off pins north     | Every macro has used port 1 pins         | The corridor of 22.00 um runs over every | ``make check-floorplan``       |
 | across the corridor    | (``csb1`` and some ``addr1`` bits) on    | macro. The check reads a pin as facing   |                                |
 |                        | its north face in both turned            | the die edge when its face lies closer   |                                |
 |                        | orientations, so the plan's rule that no | than 20 um to the edge.                  |                                |
@@ -202,16 +204,17 @@ or run that covers it. The design specification states the resulting design.
 +------------------------+------------------------------------------+------------------------------------------+--------------------------------+
 | Three-stage SRAM pin   | The SRAM Liberty measures slew from 10%  | Every driven address and mask pin gets   | placement slew report (136     |
 | drivers                | to 90%, the cell library from 20% to     | ``buf_12``, ``clkinv_16`` and            | driven pins at or under 0.0381 |
-|                        | 80%, so the pin needs about 0.030 ns in  | ``clkinv_16`` beside it. The 8 payload   | ns, first placement, tracker   |
-|                        | cell terms. An ``inv_16`` alone gave     | write masks are tied in the RTL.         | depth 32)                      |
-|                        | 0.044 to 0.056 ns.                       |                                          |                                |
+|                        | 80%, so the pin needs about 0.030 ns in  | ``clkinv_16`` beside it. The 8 payload   | ns at the first placement of   |
+|                        | cell terms. An ``inv_16`` alone gave     | write masks are tied in the RTL.         | r01, tracker depth 32, and     |
+|                        | 0.044 to 0.056 ns in r01.                |                                          | none over the limit in r09)    |
 +------------------------+------------------------------------------+------------------------------------------+--------------------------------+
-| Tracker depth 16       | The first placement at tracker depth 32  | Tracker depth set to 16, the allowed     | trial synthesis (48,814 and    |
-|                        | held 60,901 instances without taps       | setting nearest the plan. No function    | 45,513 cells at depths 32 and  |
-|                        | against the planned 36,000.              | was cut or padded.                       | 16) and the first placement    |
+| Tracker depth 16       | The first placement of r01, at tracker   | Tracker depth set to 16, the allowed     | trial synthesis of r01 (48,814 |
+|                        | depth 32, held 60,901 instances without  | setting nearest the plan. No function    | and 45,513 cells at depths 32  |
+|                        | taps against the planned 36,000.         | was cut or padded.                       | and 16) and its first          |
+|                        |                                          |                                          | placement                      |
 +------------------------+------------------------------------------+------------------------------------------+--------------------------------+
-| ``scan_out`` gating    | The four-state run of the placed netlist | Each ``scan_out`` is gated by            | four-state run of the placed   |
-| and chain balance      | showed ``scan_out`` unknown in           | ``scan_en``. Chains of one domain are    | netlist, ``make scan-shift``,  |
+| ``scan_out`` gating    | In r03 the four-state run of the placed  | Each ``scan_out`` is gated by            | four-state run of the placed   |
+| and chain balance      | netlist showed ``scan_out`` unknown in   | ``scan_en``. Chains of one domain are    | netlist, ``make scan-shift``,  |
 |                        | functional mode, from a flop that no     | cut by flop count to within two flops,   | ``make check-floorplan``       |
 |                        | reset clears. The core chains differed   | with the two stages of a synchronizer    |                                |
 |                        | by 11 flops at the first placement.      | kept together.                           |                                |

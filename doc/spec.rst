@@ -28,23 +28,25 @@ to the allowed value whose placed instance count, fill, decap and tap cells
 aside, comes nearest the planned 36,000. The counts behind the choice are
 given below.
 
-+----------------------------------------------------+--------+---------+------------+-------------------+
-| Run                                                | Depth  | Cells   | Registers  | Placed instances  |
-+====================================================+========+=========+============+===================+
-| trial synthesis, slow corner, register names kept  |     32 |  48,814 |     14,957 |                   |
-+----------------------------------------------------+--------+---------+------------+-------------------+
-| trial synthesis, slow corner, register names kept  |     16 |  45,513 |     13,645 |                   |
-+----------------------------------------------------+--------+---------+------------+-------------------+
-| first placement, without taps                      |     32 |         |            |            60,901 |
-+----------------------------------------------------+--------+---------+------------+-------------------+
-| plan                                               |     32 |         |            |      about 36,000 |
-+----------------------------------------------------+--------+---------+------------+-------------------+
++---------------------------------------------------------+--------+---------+------------+-------------------+
+| Run                                                     | Depth  | Cells   | Registers  | Placed instances  |
++=========================================================+========+=========+============+===================+
+| r01, trial synthesis, slow corner, register names kept  |     32 |  48,814 |     14,957 |                   |
++---------------------------------------------------------+--------+---------+------------+-------------------+
+| r01, trial synthesis, slow corner, register names kept  |     16 |  45,513 |     13,645 |                   |
++---------------------------------------------------------+--------+---------+------------+-------------------+
+| r01, first placement, without taps                      |     32 |         |            |            60,901 |
++---------------------------------------------------------+--------+---------+------------+-------------------+
+| plan, an estimate made before synthesis                 |     32 |         |            |      about 36,000 |
++---------------------------------------------------------+--------+---------+------------+-------------------+
 
 The tracker depth is set to 16, the allowed setting nearest the plan. The
 count stays far above the plan, and no function was cut or padded to close the
 gap.
 
-Figures taken from a run name that run. Figures that a later run will give
+Figures taken from a run name that run, r01 to r09 as in the table of
+implementation runs, where r09 is the release run of release 1.0. A figure
+whose run was not recorded says so. Figures that a later run will give
 are stated as planned. Figures that rest on the typical-only SRAM Liberty or
 on planning figures for wire and gate delay are stated as estimates. The main
 figures are listed below.
@@ -74,7 +76,7 @@ figures are listed below.
 +----------------------+----------------------------------------------------+
 | SRAM macros          | 10                                                 |
 +----------------------+----------------------------------------------------+
-| Placed instances     | 60,901 without taps (first placement, tracker      |
+| Placed instances     | 60,901 without taps (r01, first placement, tracker |
 |                      | depth 32), about 36,000 planned                    |
 +----------------------+----------------------------------------------------+
 | Core                 | 5,630.86 x 1,253.92 um, fixed at the RTL freeze    |
@@ -87,9 +89,10 @@ The RTL was frozen at commit 63802b1. After the freeze an RTL change needs a
 reason from a report, a review or a failing test. One change followed, at
 commit c5ef4b1: the bench run ``held_bank`` found a gap inside an NREAD
 response that the interface forbids, and the dispatch now lets a read and a
-write doubleword that want one bank take turns (section 8). The outline at the freeze, from the release run r05, is given
-below. It counts 582,898 um2 of standard cells with scan flops and
-2,657,733 um2 of macros at 46% utilization and 4.5:1.
+write doubleword that want one bank take turns (section 8). The outline at the
+freeze, from the release run r05, is given below. It counts 582,898 um2 of
+standard cells with scan flops and 2,657,733 um2 of macros at 46% utilization
+and 4.5:1.
 
 +------------------------+-------------------------+
 | Quantity               | Value                   |
@@ -315,8 +318,9 @@ The response header enters the egress FIFO 10 cycles after the request header
 left the ingress FIFO, which leaves one cycle of the limit of 11 in reserve.
 The budget ends at the FIFO write, as the interface specification counts it,
 and the start rule of section 4.1, which decides when the link side sends the
-packet, leaves it unchanged. The latency check (``make nread-latency``)
-measured the header at the FIFO write after 9 core cycles at every bank start.
+packet, leaves it unchanged. In the release run r09 the latency check
+(``make nread-latency``) measured the header at the FIFO write after 9 core
+cycles at the latest, over every bank start.
 The builder starts a response only when its first data is present, so a header
 never waits in the FIFO for its data. The following doublewords are dispatched
 one per cycle behind the first and reach the FIFO one per cycle, faster than
@@ -339,7 +343,9 @@ The workload run of the testbench reports two figures. ``swrite_cycles`` is the
 largest number of link cycles taken to accept the 32 payload beats of one
 256-byte SWRITE, and ``nread_cycles`` the largest number of link cycles between
 the first and last data beat of one 256-byte NREAD response. Both must be 32 or
-less, and the workload run gives 32 for both in both simulators.
+less. The sign-off bench of the release run r09 gives 32 for both. In the
+four-state simulator the workload was last recorded in r02, which gave 32 for
+``nread_cycles`` after its fix.
 
 4. Credits and the return buffer
 ================================
@@ -381,8 +387,8 @@ through the synchronized read pointer, for every entry emptied by a link-reset
 flush, and for every beat that the egress drops while its link side is in
 reset. The credit loop, from a beat read by the link side through the credit
 return, the dispatch of the next doubleword and its FIFO write until the link
-side sees that beat, takes about 184 ns. The 16 entries hold 256 ns of link
-traffic (16 x 16 ns), more than the loop.
+side sees that beat, took about 184 ns in the bench runs of r02. The 16
+entries hold 256 ns of link traffic (16 x 16 ns), more than the loop.
 
 The link side starts a response packet only when the whole packet, or at least
 8 of its beats, is in the egress FIFO. It reads the packet length from the
@@ -507,20 +513,20 @@ on the bank macros and 2 x (8 + 4 + 8) on the payload macros, whose port 1
 address is used. The RTL ties the port 0 write masks of the payload macros,
 so 136 are driven. The SRAM Liberty measures slew between 10% and 90% of the
 swing, while the cell library uses 20% to 80%. In cell terms the pin therefore
-needs about 0.030 ns, which an ``inv_16`` alone, at 0.044 to 0.056 ns, did not
-meet.
+needs about 0.030 ns, which an ``inv_16`` alone did not meet, at 0.044 to
+0.056 ns in r01.
 
 Every driven address and mask pin gets a chain of three stages,
 ``sky130_fd_sc_hd__buf_12``, ``sky130_fd_sc_hd__clkinv_16`` and
-``sky130_fd_sc_hd__clkinv_16``, placed beside the pin. The buffer's output
-edge does not depend on its input, and each inverter sharpens it for the next.
-The pin slew report reads each slew in the SRAM's own thresholds. At the first
-placement (tracker depth 32) all 136 driven pins were at or under 0.0381 ns,
-with the last stage at most 17.7 um from its pin. The chains are placed beside
-their pins before global placement and fixed after the first legalization, so
-the clock-tree, routing and ECO steps never move them. A pin is listed as a
-macro pin exception only where the layout shows that no cell meets the
-limit.
+``sky130_fd_sc_hd__clkinv_16``, placed beside the pin. The buffer's output edge
+does not depend on its input, and each inverter sharpens it for the next. The
+pin slew report reads each slew in the SRAM's own thresholds. At the first
+placement of r01 (tracker depth 32) all 136 driven pins were at or under 0.0381
+ns, with the last stage at most 17.7 um from its pin. The chains are placed
+beside their pins before global placement and fixed after the first
+legalization, so the clock-tree, routing and ECO steps never move them. A pin
+is listed as a macro pin exception only where the layout shows that no cell
+meets the limit.
 
 6. Ordering
 ===========
@@ -597,7 +603,7 @@ Otherwise it moves, with its mask, into an in-order queue of held requests
 (4 places). A request that the dispatch register cannot take enters the queue
 with a clear mask and leaves at its head in order, so the window stage keeps
 moving. A stalled window stage had held an SWRITE to 33 link cycles in the
-workload run.
+workload run of r02.
 ``STATUS[15:8]`` counts every request in the queue.
 
 Later reads and atomics follow the queue while it is not empty, but later
@@ -741,7 +747,7 @@ flops, as cell area plus macro area divided by a utilization of 0.46 at an
 aspect ratio of 4.5:1 (582,898 um2 of cells and 2,657,733 um2 of macros in the
 release run r05). The floorplan script now only reports the cell and macro
 area, and the placement check fails a die that differs from the outline above
-or exceeds the goal. Standard cells take about 0.58 mm2 of the 4.40 mm2
+or exceeds the goal. In r05 standard cells took about 0.58 mm2 of the 4.40 mm2
 outside the macros, a density of about 13%. Area is never the limit. The band
 is sized by the aspect ratio, and the channel mouths and the long buses are
 what need care.
@@ -884,25 +890,25 @@ between banks. Capture registers, read buffers, input drivers and pin driver
 chains are placed beside their pins before global placement and held there
 while it runs, so that each bank's logic is drawn to its own macros. After
 global placement a repair buffer that lands in a channel is moved out to its
-mouth, and timing is repaired again. No region fences are used, because
-fences in the global placer pushed logic into the channels, and slack fell to
--14.7 ns in a trial. The units therefore take their places from their
-connections and pins. The return buffer's slot registers, their select logic
-and the read multiplexer get one site of padding on each side, and the global
-placer keeps a density of at most 10% at the band's east entrance below the
-last macro.
+mouth, and timing is repaired again. No region fences are used, because fences
+in the global placer pushed logic into the channels, and slack fell to -14.7 ns
+in a trial placement whose run was not recorded. The units therefore take their
+places from their connections and pins. The return buffer's slot registers,
+their select logic and the read multiplexer get one site of padding on each
+side, and the global placer keeps a density of at most 10% at the band's east
+entrance below the last macro.
 
-Placement runs at a target density of 0.40. At 0.20 global routing
-overflowed on about a tenth as many gcell edges, but the band then spread
-over the east end and the clock sections overran their loads, as the run
-record r08 shows.
+Placement runs at a target density of 0.40. At 0.20 global routing after
+repair overflowed on 119 gcell edges in r08, against 2,173 at 0.40 in r09,
+but the band then spread over the east end and the clock sections overran
+their loads, as the run record r08 shows.
 
 A bank channel mouth is crossed by 9 address, 64 write data, 8 mask, the
 select and write enable and 64 read data wires, and the input drivers held in
 the channel merge write data from two or three wires each, so a mouth carries
 about 240 nets. The channels are 140 um wide, which gives about 450 vertical
 tracks on met2 and met4 beside the 3.2 um strap pair. The nets counted at
-each mouth by the placement report of release 1.0 are given below.
+each mouth by the placement report of the release run r09 are given below.
 
 +----------+------------------------+
 | Bank     | Nets at the mouth      |
@@ -1121,8 +1127,9 @@ full width.
 Two 3.2 um straps cross with four via4 cuts, and a met4 strap crosses a bar
 strap with two. The kit allows an average of 2.49 mA in each via4 cut. A bar
 strap feeds the macros of its row through the few met4 straps in the channels
-and gaps, and such a crossing carries up to 2.8 mA at the workload's power,
-about 1.4 mA in each of its two cuts. The vias from the met1 rails up to met4
+and gaps. In the IR check of the r06 placement with this grid (commit
+52ffa43), such a crossing carried up to 2.8 mA at the workload's power, about
+1.4 mA in each of its two cuts. The vias from the met1 rails up to met4
 keep four columns of cuts, the footprint that a 1.6 um strap gives them, so
 the wider met4 straps take no more met2 and met3 tracks under them.
 
@@ -1160,25 +1167,30 @@ figures behind them are given below.
 The estimate takes 0.0285 ohm per square of met5, so a 3.2 um strap over the
 core has 50 ohm, and a current spread evenly and fed from both ends drops
 I x R / 8 in the middle. The rest of the block's share covers the local drop.
-About 92 mW of the power is in the SRAM row, and it reaches each macro's ring
-through its two bar straps and the met4 straps in the channels, which adds
-about 6 mV at the middle banks. The measured figures are given below.
+In r05 about 92 mW of the power was in the SRAM row. It reaches each macro's
+ring through its two bar straps and the met4 straps in the channels, which
+adds about 6 mV at the middle banks (estimate). The measured figures are
+given below.
 
 +------------------------------------------------+---------------------------+---------------------------+
-| Layout and grid                                | ``VPWR``                  | ``VGND``                  |
+| Run, layout and grid                           | ``VPWR``                  | ``VGND``                  |
 +================================================+===========================+===========================+
-| r06, 1.6 um straps on met4 and met5            | 1.57%, 28.2 mV            | 1.52%, 27.4 mV            |
+| r06 layout, 1.6 um straps on met4 and met5     | 1.57%, 28.2 mV            | 1.52%, 27.4 mV            |
 +------------------------------------------------+---------------------------+---------------------------+
-| r06 placement with the grid above (estimate    | 0.97%, 17.4 mV            | 0.96%, 17.4 mV            |
-| until the next full run)                       |                           |                           |
+| r06 placement with the grid above, trial at    | 0.97%, 17.4 mV            | 0.96%, 17.4 mV            |
+| commit 52ffa43                                 |                           |                           |
++------------------------------------------------+---------------------------+---------------------------+
+| r09, release 1.0, the grid above               | 0.96%, 17.2 mV            | 1.00%, 18.0 mV            |
 +------------------------------------------------+---------------------------+---------------------------+
 
-Both come from the sign-off IR check, fed at the strap ends, on 144.4 mW of
-workload power. The worst drop lies at the bank 1 and bank 2 macros, in the
-middle of the row. With 1.6 um straps the 47 straps of a net have 2.1 ohm in
-parallel, and the drop along them alone is about 21 mV, which left too little
-of the share for the local drop. Three single via4 cuts at the bar straps
-also carried 2.51 to 2.59 mA, over the kit's limit.
+All three come from the sign-off IR check, fed at the strap ends. The two r06
+rows were checked at commit 52ffa43 on 144.4 mW of workload power, the figure
+of r07 on the same layout, and the r09 row on the 152.5 mW of r09. In r09 the
+worst drop lies at the bank 1 and bank 2 macros, in the middle of the row.
+With 1.6 um straps the 47 straps of a net have 2.1 ohm in parallel, and the
+drop along them alone is about 21 mV (estimate), which left too little of the
+share for the local drop. In the r06 check three single via4 cuts at the bar
+straps also carried 2.51 to 2.59 mA, over the kit's limit.
 
 13. Test
 ========
@@ -1237,8 +1249,9 @@ the late derate on its capture clock, which only adds margin.
 
 Data transitions stay under 1.0 ns, clock transitions under 0.5 ns and fanout
 at 16 or less. The main internal paths are budgeted below against the core
-period less its setup uncertainty. Every figure in the estimate column is an
-estimate until the first placement with parasitics replaces it.
+period less its setup uncertainty. The estimate column holds planning
+estimates made before the first placement. No run recorded these paths one by
+one, and the worst setup slack at ss of r09, +0.332 ns, covers them all.
 
 +--------------------------------------+-------------+---------------+------------------------------------+
 | Path                                 | Budget (ns) | Estimate (ns) | Basis of the estimate              |
@@ -1272,7 +1285,8 @@ The planned responses to the known risks are listed below.
 +================================================+====================================================+
 | Bank buses and the fabric port cross           | Registers at both ends of every bus, buffering     |
 | millimetres under the 1.0 ns transition limit, | planned at placement, trunks held to met3 and      |
-| beside the clock trunks on met3 and met4.      | met4, channel mouths kept to about 150 wires.      |
+| beside the clock trunks on met3 and met4.      | met4, channel mouths planned at about 150 wires    |
+|                                                | (234 to 255 nets in r09, section 10.3).            |
 +------------------------------------------------+----------------------------------------------------+
 | Read data arrives half a cycle before capture, | Capture flop beside the pins in the channel with   |
 | and the SRAM timing is typical only.           | no logic between, 1.188 derate on the macros,      |
@@ -1283,7 +1297,7 @@ The planned responses to the known risks are listed below.
 +------------------------------------------------+----------------------------------------------------+
 | NREAD within 11 core cycles.                   | The 10-cycle path of section 3.2, with the return  |
 |                                                | buffer bypassed for the expected doubleword. The   |
-|                                                | latency check measured 9 cycles.                   |
+|                                                | latency check measured 9 cycles in r09.            |
 +------------------------------------------------+----------------------------------------------------+
 | A bank held beyond the egress lead by older    | Start rule of 8 beats or the whole packet and all  |
 | write doublewords and fabric traffic leaves a  | 16 credits usable (section 4.1), turns between     |
@@ -1291,16 +1305,16 @@ The planned responses to the known risks are listed below.
 |                                                | traffic is a limit at the interface (held_bank).   |
 +------------------------------------------------+----------------------------------------------------+
 | Core-clock insertion delay against 3.5 ns, on  | Five equal stages from the centre (section 11),    |
-| a 5.6 mm strip.                                | 2.41 to 3.15 ns at ss in release 1.0. Skew and     |
-|                                                | slew at ss remain open behind the east root.       |
+| a 5.6 mm strip.                                | 2.41 to 3.15 ns at ss in r09 (release 1.0). Skew   |
+|                                                | and slew at ss remain open behind the east root.   |
 +------------------------------------------------+----------------------------------------------------+
 | Every macro has used port 1 pins on its north  | A corridor of 22.00 um over the whole row, and a   |
 | face.                                          | floorplan check that fails a used pin face closer  |
 |                                                | than 20 um to the die edge.                        |
 +------------------------------------------------+----------------------------------------------------+
 | Instance count far above the planned 36,000,   | Tracker depth set to 16, the allowed setting       |
-| with 60,901 at the first placement (tracker    | nearest the plan (section 1), and a size ceiling   |
-| depth 32).                                     | of 72,000 cells in the limits.                     |
+| with 60,901 at the first placement of r01      | nearest the plan (section 1), and a size ceiling   |
+| (tracker depth 32).                            | of 72,000 cells in the limits.                     |
 +------------------------------------------------+----------------------------------------------------+
 | IR drop in the middle of a 5.5 mm strip fed    | 3.2 um straps on met4 and met5 over the whole      |
 | from its short edges.                          | length, a share of 1.5% for each level, and the    |

@@ -11,9 +11,9 @@ CHECK_TOOL   = openroad -exit -no_init -no_splash -threads $(THREADS)
         clock-report clock-report-bad macro-supply-vias macro-supply-vias-bad \
         aging-derate aging-derate-bad own-checks-bad
 
-own-checks: trunk-report transition-report clock-report macro-supply-vias aging-derate gate-copies
+own-checks: trunk-report transition-report clock-report macro-supply-vias aging-derate gate-copies clock-review
 
-own-checks-bad: trunk-report-bad transition-report-bad clock-report-bad macro-supply-vias-bad aging-derate-bad gate-copies-bad
+own-checks-bad: trunk-report-bad transition-report-bad clock-report-bad macro-supply-vias-bad aging-derate-bad gate-copies-bad clock-review-bad
 
 # Extracted parasitics of the final layout, one corner each
 $(BUILD)/parasitics/6_final_%.spef: $(FINAL_DB) checks/corner_session.tcl
@@ -143,3 +143,4 @@ aging-derate-bad:
 	$(call expect_failure,$(CHECKS_BAD)/derate/check.log,late cell derate.*standard cells.*FAIL,aging-derate-bad)
 
 include checks/gate_copies.mk
+include checks/clock_review.mk

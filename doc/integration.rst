@@ -255,6 +255,179 @@ The clocks must run while a reset is released, because the release and the
 FIFO flushes pass through synchronizers. With ``test_mode`` at 1 the reset
 synchronizers are bypassed and each reset pin drives its flops directly.
 
+5.1 Clock review figures
+------------------------
+
+The figures of sections 5.2 to 5.6 come from the routed layout of the release
+run r09 and its extracted parasitics at each corner. ``make clock-review``
+measures them with the sign-off constraints of both modes, and writes one
+report per corner (``clock_review_<corner>.txt``), so that each release
+rebuilds them from its own layout. The clock power is read from the sign-off
+power report of r09. Every figure meets its limit.
+
+5.2 Clock gates
+---------------
+
+Each of the 76 clock gates of the netlist is copied once for every cluster of
+its registers, which gives 1,573 ``sdlclkp`` cells in r09, at most 42 and on
+average 20.7 for one gate. Timing repair spreads the enables over 176 nets of
+at most 16 loads and the test enables over 188 nets of at most 15 loads,
+within the fanout limit of 16. ``SCE`` is held constant by ``scan_en`` in both
+modes, so it has no gating check. The worst gating slack at the ``GATE`` pins
+is given below for each mode and corner. No check is below zero, and in shift
+mode every one of the 6,364 registers behind the gates is clocked.
+
++--------+--------+--------------------+-------------------+-------------------------+
+| Mode   | Corner | Setup slack (ns)   | Hold slack (ns)   | Checks below zero       |
++========+========+====================+===================+=========================+
+| func   | ss     |              1.557 |             1.242 | 0 of 1,573              |
++--------+--------+--------------------+-------------------+-------------------------+
+|        | tt     |              6.723 |             0.606 | 0 of 1,573              |
++--------+--------+--------------------+-------------------+-------------------------+
+|        | ff     |              8.680 |             0.360 | 0 of 1,573              |
++--------+--------+--------------------+-------------------+-------------------------+
+| shift  | ss     |             39.057 |             1.242 | 0 of 1,573              |
++--------+--------+--------------------+-------------------+-------------------------+
+|        | tt     |             44.223 |             0.606 | 0 of 1,573              |
++--------+--------+--------------------+-------------------+-------------------------+
+|        | ff     |             46.180 |             0.360 | 0 of 1,573              |
++--------+--------+--------------------+-------------------+-------------------------+
+
+5.3 Port registers
+------------------
+
+A port register launches a path to an output or captures one from an input
+in ``func`` mode. The first flop of each chain counts as a port register of
+its clock, because the scan inputs have budgets too. The clock arrival at
+every port register must lie within 2% of the period or 300 ps of the mean of
+its clock's port registers, whichever is larger. The late arrivals of the
+rising edge in r09 are given below, with the largest deviation from that
+mean.
+
++--------------+--------+-----------+----------------+-------------+----------------+--------------+
+| Clock        | Corner | Registers | Arrival (ns)   | Mean (ns)   | Largest        | Tolerance    |
+|              |        |           |                |             | deviation (ns) | (ns)         |
++==============+========+===========+================+=============+================+==============+
+| ``core_clk`` | ss     |       169 | 2.699 to 2.998 |       2.883 |          0.184 |        0.300 |
++--------------+--------+-----------+----------------+-------------+----------------+--------------+
+|              | tt     |       169 | 1.527 to 1.714 |       1.661 |          0.134 |        0.300 |
++--------------+--------+-----------+----------------+-------------+----------------+--------------+
+|              | ff     |       169 | 1.024 to 1.176 |       1.140 |          0.116 |        0.300 |
++--------------+--------+-----------+----------------+-------------+----------------+--------------+
+| ``link_clk`` | ss     |     1,261 | 3.068 to 3.157 |       3.131 |          0.062 |        0.320 |
++--------------+--------+-----------+----------------+-------------+----------------+--------------+
+|              | tt     |     1,261 | 1.716 to 1.761 |       1.749 |          0.032 |        0.320 |
++--------------+--------+-----------+----------------+-------------+----------------+--------------+
+|              | ff     |     1,261 | 1.137 to 1.177 |       1.167 |          0.030 |        0.320 |
++--------------+--------+-----------+----------------+-------------+----------------+--------------+
+| ``pclk``     | ss     |        82 | 1.190 to 1.199 |       1.195 |          0.006 |        0.800 |
++--------------+--------+-----------+----------------+-------------+----------------+--------------+
+|              | tt     |        82 | 0.675 to 0.679 |       0.678 |          0.003 |        0.800 |
++--------------+--------+-----------+----------------+-------------+----------------+--------------+
+|              | ff     |        82 | 0.460 to 0.464 |       0.462 |          0.002 |        0.800 |
++--------------+--------+-----------+----------------+-------------+----------------+--------------+
+
+5.4 Clock latency at the ports
+------------------------------
+
+The chip top should balance each clock against the latency to the mean of the
+block's port registers, counted from the clock pin. The constraints drive
+every clock pin from a ``sky130_fd_sc_hd__buf_4`` with a duty cycle of 50%.
+The latency and spread of each clock are given below with the transition that
+this driver gives at the pin. A slower edge at the pin adds to the latency.
+
++--------------+--------+------------------+-------------+------------------------+
+| Clock        | Corner | Latency to the   | Spread (ns) | Transition at the pin, |
+|              |        | mean (ns)        |             | rise and fall (ns)     |
++==============+========+==================+=============+========================+
+| ``core_clk`` | ss     |            2.883 |       0.299 | 0.371 and 0.182        |
++--------------+--------+------------------+-------------+------------------------+
+|              | tt     |            1.661 |       0.188 | 0.230 and 0.098        |
++--------------+--------+------------------+-------------+------------------------+
+|              | ff     |            1.140 |       0.152 | 0.172 and 0.070        |
++--------------+--------+------------------+-------------+------------------------+
+| ``link_clk`` | ss     |            3.131 |       0.089 | 0.095 and 0.067        |
++--------------+--------+------------------+-------------+------------------------+
+|              | tt     |            1.749 |       0.044 | 0.056 and 0.039        |
++--------------+--------+------------------+-------------+------------------------+
+|              | ff     |            1.167 |       0.040 | 0.041 and 0.028        |
++--------------+--------+------------------+-------------+------------------------+
+| ``pclk``     | ss     |            1.195 |       0.009 | 0.069 and 0.054        |
++--------------+--------+------------------+-------------+------------------------+
+|              | tt     |            0.678 |       0.005 | 0.040 and 0.031        |
++--------------+--------+------------------+-------------+------------------------+
+|              | ff     |            0.462 |       0.004 | 0.029 and 0.023        |
++--------------+--------+------------------+-------------+------------------------+
+
+The ``core_clk`` pin drives both roots of the core tree, so its transition is
+the slowest of the three.
+
+5.5 Clock power
+---------------
+
+The sign-off power check of r09 runs the workload at tt and lists the clock
+network (the tree cells and the gate copies) as a group of its own. The power
+by group is given below. The registers' own clock pins are counted with the
+registers.
+
++-----------------------------------------+---------+---------------+----------------+-------------+
+| Group                                   | Cells   | Internal (mW) | Switching (mW) | Total (mW)  |
++=========================================+=========+===============+================+=============+
+| clock network                           |   2,622 |          8.88 |          15.83 |       24.70 |
++-----------------------------------------+---------+---------------+----------------+-------------+
+| registers                               |  13,649 |         23.75 |           0.63 |       24.38 |
++-----------------------------------------+---------+---------------+----------------+-------------+
+| other cells, with fill, tap and decap   | 575,693 |          1.82 |           9.97 |       11.79 |
++-----------------------------------------+---------+---------------+----------------+-------------+
+| all standard cells                      |         |               |                |       60.87 |
++-----------------------------------------+---------+---------------+----------------+-------------+
+| SRAM macros, Liberty and 5 mW each      |      10 |               |                |       91.67 |
++-----------------------------------------+---------+---------------+----------------+-------------+
+
+The clock network takes 62% of the cell power of about 40 mW that the IR-drop
+share was first estimated to allow. The standard cells as a whole draw more
+than that, but the IR check on this same power (section 4.2) stays within the
+block's share.
+
+5.6 Gray pointer crossings
+--------------------------
+
+Each Gray pointer between ``core_clk`` and ``link_clk`` is bounded to 12.5 ns
+from its launching register to the first synchronizer stage, measured without
+clock latency (design specification, section 2.3). The spread of the clock
+arrivals over the bits of the launching register and of the first stage adds
+to that delay. Their sum with the worst data arrival is given below and stays
+far inside the bound.
+
++------------------------+--------------+--------+--------------+---------------+------------+-----------+
+| Pointer                | Launched by  | Corner | Launch       | Capture       | Worst data | Sum (ns)  |
+|                        |              |        | spread (ns)  | spread (ns)   | (ns)       |           |
++========================+==============+========+==============+===============+============+===========+
+| ingress write pointer  | ``link_clk`` | ss     |        0.003 |         0.004 |      0.848 |     0.855 |
++------------------------+--------------+--------+--------------+---------------+------------+-----------+
+|                        |              | tt     |        0.002 |         0.003 |      0.420 |     0.425 |
++------------------------+--------------+--------+--------------+---------------+------------+-----------+
+|                        |              | ff     |        0.001 |         0.002 |      0.262 |     0.266 |
++------------------------+--------------+--------+--------------+---------------+------------+-----------+
+| ingress read pointer   | ``core_clk`` | ss     |        0.005 |         0.010 |      0.896 |     0.910 |
++------------------------+--------------+--------+--------------+---------------+------------+-----------+
+|                        |              | tt     |        0.003 |         0.005 |      0.450 |     0.458 |
++------------------------+--------------+--------+--------------+---------------+------------+-----------+
+|                        |              | ff     |        0.002 |         0.004 |      0.285 |     0.291 |
++------------------------+--------------+--------+--------------+---------------+------------+-----------+
+| egress write pointer   | ``core_clk`` | ss     |        0.007 |         0.012 |      1.017 |     1.036 |
++------------------------+--------------+--------+--------------+---------------+------------+-----------+
+|                        |              | tt     |        0.004 |         0.006 |      0.518 |     0.527 |
++------------------------+--------------+--------+--------------+---------------+------------+-----------+
+|                        |              | ff     |        0.002 |         0.004 |      0.330 |     0.337 |
++------------------------+--------------+--------+--------------+---------------+------------+-----------+
+| egress read pointer    | ``link_clk`` | ss     |        0.029 |         0.001 |      0.958 |     0.988 |
++------------------------+--------------+--------+--------------+---------------+------------+-----------+
+|                        |              | tt     |        0.020 |         0.001 |      0.485 |     0.506 |
++------------------------+--------------+--------+--------------+---------------+------------+-----------+
+|                        |              | ff     |        0.015 |         0.001 |      0.310 |     0.326 |
++------------------------+--------------+--------+--------------+---------------+------------+-----------+
+
 6. Timing budgets at the ports
 ==============================
 
@@ -284,8 +457,8 @@ after the setup uncertainty.
 Each reset is bounded to one period of its own clock from the pin to its
 synchronizer, with no hold check. ``scan_en`` and ``test_mode`` are held
 constant in each mode and are not timed as data. The chip top must let
-``scan_en`` settle at every flop within half a shift period before a capture
-clock.
+``scan_en`` settle at every flop, and at the test enable of every clock gate
+copy (section 5.2), within half a shift period before a capture clock.
 
 6.2 Hand-off constraints
 ------------------------

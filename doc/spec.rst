@@ -941,64 +941,79 @@ meet the root cells of their trees instead.
 ==============
 
 ``core_clk`` enters at the middle of the south edge on met4. Every register
-and every SRAM clock pin is reached through exactly five cells: a root at the
-pin, a section driver, a tap, a branch and a leaf. The four cells above the
-leaf invert, so the registers see the rising edge of the pin. Every clock net
-above the leaves is a trunk. Its routed wires run on met3 (east to west) and
-met4 (north to south) only, at double width and double spacing. Only the via
-stacks down to cell pins, inside each cell's outline, use lower layers, and
-the trunk report lists them. Leaf nets use the default rule. Core-clock skew
-must stay within 0.6 ns and insertion delay under 3.5 ns, with clock
-transitions under 0.5 ns, at every corner. Skew is the spread of the latest
-arrivals of the rising edge at all register and macro clock pins, with the
-late derates applied, as the clock report measures it.
+and every SRAM clock pin is reached through exactly six cells: a root at the
+pin, a feed, a section driver, a tap, a branch and a leaf. The feed is a
+buffer and the other four cells above the leaf invert, so the registers see
+the rising edge of the pin. Every clock net above the leaves is a trunk. Its
+routed wires run on met3 (east to west) and met4 (north to south) only, at
+double width and double spacing. Only the via stacks down to cell pins,
+inside each cell's outline, use lower layers, and the trunk report lists
+them. Leaf nets use the default rule. Core-clock skew must stay within 0.6 ns
+and insertion delay under 3.5 ns, with clock transitions under 0.5 ns, at
+every corner. Skew is the spread of the latest arrivals of the rising edge
+at all register and macro clock pins, with the late derates applied, as the
+clock report measures it.
 
 11.1 Levels
 -----------
 
 The trunk line runs east to west at the middle of the logic band under the
-banks (y 284 um on the die). The levels of the tree are listed below, with
-the counts of the built tree. Loads are estimates made while the tree is
-built, with 0.21 fF a micron on trunk wire (the figure extracted on the
-routed trunk of the earlier tree) and 0.17 fF a micron on leaf wire. Every
-level also keeps to the fanout limit of 16.
+banks (y 284 um on the die). Each side of the pin is about 2.8 mm long. At
+the slow corner ``clkinv_16``, the strongest clock inverter, reaches the
+0.42 ns slew bound of section 11.3 at about 0.40 pF, which is about 1,500 um
+of trunk wire, so four inverting levels of the earlier tree could not carry
+the line and their own pins within that bound. The feed level adds a
+``clkbuf_16``, whose input takes 7.5 fF against 38 fF for ``clkinv_16``, so
+the root can carry the riser and a long line to few light pins. The levels
+are listed below. Loads are estimates made while the tree is built, with
+0.26 fF a micron on trunk wire (0.21 fF a micron as extracted on the double
+rule, on routes about a quarter longer than the spanning estimate) and
+0.17 fF a micron on leaf wire. Every level also keeps to the fanout limit of
+16.
 
-+----------+--------------------------+-------+--------------+------------+----------------------------------+
-| Level    | Cell                     | Count | Fanout       | Load limit | Placement                        |
-+==========+==========================+=======+==============+============+==================================+
-| root     | ``clkinv_16``            |     2 | up to 6      | 0.36 pF    | at the clock pin, one for each   |
-|          |                          |       | sections     |            | side                             |
-+----------+--------------------------+-------+--------------+------------+----------------------------------+
-| section  | ``clkinv_16``            |     9 | taps         | 0.32 pF    | on the trunk line, at the middle |
-|          |                          |       |              |            | or out towards its taps          |
-+----------+--------------------------+-------+--------------+------------+----------------------------------+
-| tap      | ``clkinv_16`` to ``_1``  |    41 | up to 10     | 0.40 pF    | on the trunk line, under it      |
-|          |                          |       | branches     |            |                                  |
-+----------+--------------------------+-------+--------------+------------+----------------------------------+
-| branch   | ``clkinv_16`` to ``_1``  |   179 | up to 16     | 0.32 pF    | at the centre of its leaves      |
-|          |                          |       | leaves       |            |                                  |
-+----------+--------------------------+-------+--------------+------------+----------------------------------+
-| leaf     | ``sdlclkp_4`` to ``_1``  | 2,111 | up to 10     | 36 fF      | at the centre of its registers,  |
-|          | (gates); ``clkbuf_8`` to |       | or 20        | (gate),    | or beside its macro pin          |
-|          | ``_1`` (other registers, |       | registers    | 65 fF      |                                  |
-|          | macro pins)              |       |              | (buffer)   |                                  |
-+----------+--------------------------+-------+--------------+------------+----------------------------------+
++----------+--------------------------+--------------+------------+----------------------------------+
+| Level    | Cell                     | Fanout       | Load limit | Placement                        |
++==========+==========================+==============+============+==================================+
+| root     | ``clkinv_16``            | feeds        | 0.36 pF    | at the clock pin, one for each   |
+|          |                          |              |            | side                             |
++----------+--------------------------+--------------+------------+----------------------------------+
+| feed     | ``clkbuf_16``            | sections     | 0.20 pF    | on the trunk line, inwards of    |
+|          |                          |              |            | its sections                     |
++----------+--------------------------+--------------+------------+----------------------------------+
+| section  | ``clkinv_16``            | taps         | 0.32 pF    | on the trunk line, inwards of    |
+|          |                          |              |            | its taps                         |
++----------+--------------------------+--------------+------------+----------------------------------+
+| tap      | ``clkinv_16`` to ``_1``  | up to 10     | 0.36 pF    | on the trunk line, under its     |
+|          |                          | branches     |            | branches                         |
++----------+--------------------------+--------------+------------+----------------------------------+
+| branch   | ``clkinv_16`` to ``_1``  | up to 16     | 0.32 pF    | at the centre of its leaves      |
+|          |                          | leaves       |            |                                  |
++----------+--------------------------+--------------+------------+----------------------------------+
+| leaf     | ``sdlclkp_4`` to ``_1``  | up to 10     | 36 fF      | at the centre of its registers,  |
+|          | (gates); ``clkbuf_8`` to | or 20        | (gate),    | or beside its macro pin          |
+|          | ``_1`` (other registers, | registers    | 65 fF      |                                  |
+|          | macro pins)              |              | (buffer)   |                                  |
++----------+--------------------------+--------------+------------+----------------------------------+
 
-Each side of the pin has its own root. The taps of a side are cut into
-sections of neighbours, and each section has its own driver. A driver stands
-at the middle of the trunk line, or out along it where its section would
-exceed its limit, and the root then carries that feed wire. Far sections
-therefore take their feed in one of the two levels instead of in another
-stage. The count and the places of the cuts are chosen for the lowest share
-of any limit, with at most six sections a side. A tap with load to spare is
-moved along the trunk line towards the middle by half the wire it could
-still drive, which takes feed wire off its section. Taps drive met4 ribs to
-their branches. Section and tap cells stand in the row under the met3 trunk
-line, so that the trunk reaches each of their pins by a via stack inside the
-cell's outline. Every level groups the cells below it by halving a group
-across its longer side until the group is within the level's fanout and
-load limits, and places its cell at the centre of the group. The cells of
-the tree get their supply connections as they are placed.
+The line from the pin to the far end of a side is shared out between the
+root, the feeds, the sections and the taps. The taps of a side are cut into
+sections of neighbours from the far end inwards, each section as long as its
+load limit allows with its driver at its nearest tap. Each driver then moves
+inwards along the trunk line by the wire that its spare load can carry,
+which takes that wire off the level above. The sections are cut into feeds
+in the same way, and the root carries the riser and the line out to the
+farthest feed. The far groups are thus as long as their limits allow, and
+the root's reach is as short as the levels below leave it. A tap with load
+to spare is moved along the trunk line towards the middle by half the wire
+it could still drive. Taps drive met4 ribs to their branches. Root, feed,
+section and tap cells stand in the row under the met3 trunk line, so that
+the trunk reaches each of their pins by a via stack inside the cell's
+outline, and every trunk cell keeps two free sites on each side, so that its
+via stacks and pin access stay inside its own outline. Taps and branches
+group the cells below them by halving a group across its longer side until
+the group is within the level's fanout and load limits, and stand at the
+centre of the group. The cells of the tree get their supply connections as
+they are placed.
 
 11.2 Clock gates and macro pins
 -------------------------------
@@ -1009,7 +1024,7 @@ and test enable nets of its gate and is a leaf of the tree. The 76 gates
 become 1,552 leaves. Timing repair buffers their enable and test enable nets
 to the fanout limit, and the gating checks on the copies are timed with the
 other setup and hold checks. The gated registers are clocked through the
-same five cells as the others, so gated and free branches need no separate
+same six cells as the others, so gated and free branches need no separate
 balance. The equivalence check compares the placed netlist, which the tree
 does not change, so the gate copies are outside it.
 
@@ -1027,19 +1042,28 @@ figures like every other sink.
 ------------
 
 Every sink sees the same number of cells, so the tree is balanced by its
-structure and by drive strength. Once the tree and the read data buffers are
-placed, a cell whose latest sink is early is made one drive size weaker, from
-the roots down, as long as its latest sink stays 0.08 ns short of the latest
-of the core and its output slew stays within 0.40 ns (trunk cells) or
-0.20 ns (leaves). The guard leaves room for routing to move arrivals, and the
-leaf bound keeps the clock pins under 0.15 ns at the typical corner. The
-pass repeats until no cell changes, so each leaf ends sized for its own
-load. No delay cells or unloaded cells are added, because they would leave
-the registers at unequal depth and serve no function. The balance is timed
-on a global route of the block, because placement estimates read the long
-trunk nets 15 to 20% light. Timing repair follows the balance, and the build
-stops when a sink is reached through any other number of cells than five, or
-through other than four inverting ones.
+structure and by drive strength, on a global route of the whole block,
+because placement estimates read the long trunk nets 15 to 20% light. A cell
+whose latest sink is early is made one drive size weaker, from the roots
+down, as long as its latest sink stays 0.08 ns short of the latest of the
+core and its output slew stays within 0.40 ns (trunk cells) or 0.20 ns
+(leaves). The guard leaves room for routing to move arrivals, and the leaf
+bound keeps the clock pins under 0.15 ns at the typical corner. The pass
+repeats until no cell changes. Below ``clkbuf_2`` a leaf buffer steps to the
+kit's clock delay buffers ``clkdlybuf4s15_2``, ``clkdlybuf4s25_2`` and
+``clkdlybuf4s50_2``, which have the drive of ``clkbuf_2`` and more delay, so
+an early leaf can be delayed without a slower output. The cells on the path
+to the latest sink are then made one size stronger, from the leaf up, as long as each step makes
+the latest sink earlier. No delay cells or unloaded cells are added, because
+they would leave the registers at unequal depth and serve no function; a
+delay buffer only ever stands in for a leaf buffer.
+
+The build stops at the tree stage when a section, feed or root exceeds its
+load limit, when the slew at any input on a trunk net exceeds 0.42 ns at ss
+on the global-route estimates (0.08 ns under the limit), or when a sink is
+reached through any other number of cells than six, or through other than
+four inverting ones. A placement that overloads the tree therefore shows at
+the tree stage and not at sign-off. Timing repair follows the balance.
 
 11.4 Figures
 ------------

@@ -300,126 +300,139 @@ foreach tap $taps {
 set taps $pulled
 
 # ----------------------------------------------------------------------------
-# Sections and roots
+# Sections, feeds and roots
 # ----------------------------------------------------------------------------
-# The taps of each side are cut into sections of neighbours. A section's
-# driver stands at the middle of the trunk line, or out along it where the
-# section would exceed its limit, and the side's root at the pin then
-# carries that feed wire. Far sections thus take their wire in one of the
-# two levels instead of in another stage. The count and places of the cuts
-# are chosen for the lowest share of any limit.
-proc section_cuts {count parts} {
-  if {$parts <= 1} {
-    return [list {}]
+# Along each side of the pin the taps are cut into sections of neighbours,
+# and the sections into feeds. The line from the pin to the far end is
+# shared out between the root, the feeds, the sections and the taps, so the
+# groups are cut from the far end inwards, each as long as its limit allows,
+# and every driver then moves inwards along the trunk line by the wire that
+# its spare load can carry. The root at the pin carries the riser and the
+# line out to the farthest feed.
+
+# Load of a driver at a point on the trunk line and the input pins of its
+# cells
+proc line_load {point cells pin_cap} {
+  global dbu clock_trunk_wire_cap line_loads
+  set key [list $point [lmap cell $cells {[lindex $cell 2] getName}] $pin_cap]
+  if {![info exists line_loads($key)]} {
+    set points [linsert [lmap cell $cells {pin_point [clock_input [lindex $cell 2]]}] 0 $point]
+    set line_loads($key) [expr {[spanning_length $points] / double($dbu) * $clock_trunk_wire_cap + [llength $cells] * $pin_cap}]
   }
-  set cuts {}
-  for {set first 1} {$first <= $count - $parts + 1} {incr first} {
-    foreach rest [section_cuts [expr {$count - $first}] [expr {$parts - 1}]] {
-      lappend cuts [concat $first [lmap cut $rest {expr {$cut + $first}}]]
+  return $line_loads($key)
+}
+
+# Point on the trunk line at a distance from the pin, on one side
+proc line_point {side distance} {
+  global pin_x trunk_y
+  return [list [expr {$side eq "west" ? $pin_x - $distance : $pin_x + $distance}] $trunk_y]
+}
+
+proc distance {cell} {
+  global pin_x
+  return [expr {abs([lindex $cell 0] - $pin_x)}]
+}
+
+# Groups of neighbours cut from the far end, and the distance of each
+# group's driver once it has moved inwards by its spare load
+proc far_groups {side cells pin_cap limit} {
+  global dbu clock_trunk_wire_cap
+  set groups {}
+  set end [llength $cells]
+  while {$end > 0} {
+    set first [expr {$end - 1}]
+    while {$first > 0} {
+      set group [lrange $cells [expr {$first - 1}] [expr {$end - 1}]]
+      if {[line_load [line_point $side [distance [lindex $group 0]]] $group $pin_cap] > $limit} {
+        break
+      }
+      incr first -1
     }
+    set group [lrange $cells $first [expr {$end - 1}]]
+    set near [distance [lindex $group 0]]
+    set spare [expr {$limit - [line_load [line_point $side $near] $group $pin_cap]}]
+    set step [expr {max(0, round($spare / $clock_trunk_wire_cap * $dbu))}]
+    set groups [linsert $groups 0 [list [expr {max(0, $near - $step)}] $group]]
+    set end $first
   }
-  return $cuts
+  return $groups
 }
 
-proc section_load {part} {
-  global dbu clock_trunk_wire_cap tap_cap middle
-  set points [linsert [lmap tap $part {lrange [cell_point [lindex $tap 2]] 0 1}] 0 $middle]
-  return [expr {[spanning_length $points] / double($dbu) * $clock_trunk_wire_cap + [llength $part] * $tap_cap}]
-}
-
-# Distance by which a section's driver moves out along the trunk line to
-# bring the section within its limit, and the section's load there
-proc section_reach {part} {
-  global clock_section_load clock_trunk_wire_cap dbu pin_x site_step
-  set load [section_load $part]
-  set nearest [tcl::mathfunc::min {*}[lmap tap $part {expr {abs([lindex [cell_point [lindex $tap 2]] 0] - $pin_x)}}]]
-  set reach 0
-  if {$load > $clock_section_load} {
-    set reach [expr {min($nearest, round(($load - $clock_section_load) / $clock_trunk_wire_cap * $dbu))}]
-    set reach [expr {$reach / $site_step * $site_step}]
-    set load [expr {$load - $reach / double($dbu) * $clock_trunk_wire_cap}]
+# Driver at a distance along the trunk line for a group of cells
+proc group_driver {name master_name side distance group} {
+  set inst [clock_cell $name $master_name {*}[line_point $side $distance]]
+  foreach cell $group {
+    [clock_input [lindex $cell 2]] connect [output_net $inst]
   }
-  return [list $reach $load]
-}
-
-# Root of one side: the riser, the trunk out to the farthest section driver
-# and the drivers' pins
-proc root_load {reaches} {
-  global clock_trunk_wire_cap dbu riser section_cap
-  set longest [tcl::mathfunc::max 0 {*}$reaches]
-  return [expr {($riser + $longest) / double($dbu) * $clock_trunk_wire_cap + [llength $reaches] * $section_cap}]
+  return [list {*}[cell_point $inst] $inst]
 }
 
 set tap_cap [input_cap $clock_tap_cell]
 set section_cap [input_cap $clock_section_cell]
-set middle [list $pin_x $trunk_y]
+set feed_cap [input_cap $clock_feed_cell]
 set riser [expr {$trunk_y - [$core yMin]}]
-set section_width [[$db findMaster $clock_section_cell] getWidth]
 set root_width [[$db findMaster $clock_root_cell] getWidth]
-set index 0
+set level_shares {}
+set section_index 0
+set feed_index 0
 foreach side {west east} {
   set side_taps {}
   foreach tap $taps {
     if {($side eq "west") == ([lindex $tap 0] < $pin_x)} {
-      lappend side_taps $tap
+      lappend side_taps [list [distance $tap] $tap]
     }
   }
-  set side_taps [lsort -integer -index 0 -decreasing $side_taps]
-  if {$side eq "east"} {
-    set side_taps [lsort -integer -index 0 $side_taps]
-  }
-  set count [llength $side_taps]
-  if {!$count} {
+  if {![llength $side_taps]} {
     continue
   }
-  set best ""
-  for {set parts_count 1} {$parts_count <= min($clock_section_limit, $count)} {incr parts_count} {
-    foreach cuts [section_cuts $count $parts_count] {
-      set parts {}
-      set start 0
-      foreach end [concat $cuts $count] {
-        lappend parts [lrange $side_taps $start [expr {$end - 1}]]
-        set start $end
-      }
-      set reaches [lmap part $parts {section_reach $part}]
-      set share [expr {[root_load [lmap reach $reaches {lindex $reach 0}]] / $clock_root_load}]
-      foreach reach $reaches {
-        set share [expr {max($share, [lindex $reach 1] / $clock_section_load)}]
-      }
-      if {$best eq "" || $share < [lindex $best 0]} {
-        set best [list $share $parts $reaches]
-      }
-    }
-    if {[lindex $best 0] <= 1.0} {
-      break
-    }
-  }
-  lassign $best share parts reaches
+  set side_taps [lmap entry [lsort -integer -index 0 $side_taps] {lindex $entry 1}]
 
-  # One root for each side stands at the pin; its section drivers stand on
-  # the trunk line, at the middle or as far out as their sections need
+  set sections {}
+  set section_loads {}
+  foreach entry [far_groups $side $side_taps $tap_cap $clock_section_load] {
+    lassign $entry reach group
+    set section [group_driver clock_section_$section_index $clock_section_cell $side $reach $group]
+    lappend sections $section
+    lappend section_loads [line_load [line_point $side $reach] $group $tap_cap]
+    incr section_index
+  }
+
+  set feeds {}
+  set feed_loads {}
+  foreach entry [far_groups $side $sections $section_cap $clock_feed_load] {
+    lassign $entry reach group
+    lappend feeds [group_driver clock_feed_$feed_index $clock_feed_cell $side $reach $group]
+    lappend feed_loads [line_load [line_point $side $reach] $group $section_cap]
+    incr feed_index
+  }
+
+  # Root at the pin, beside its twin
   set sign [expr {$side eq "west" ? -1 : 1}]
   set root [clock_cell clock_root_$side $clock_root_cell [expr {$pin_x + $sign * ($root_width / 2 + $site_step)}] [$core yMin]]
   [clock_input $root] connect $clock_net
-  set offset 0
-  foreach part $parts reach $reaches {
-    set step [expr {max([lindex $reach 0], $offset + $section_width / 2 + $site_step)}]
-    set offset [expr {$step + $section_width / 2}]
-    set inst [clock_cell clock_section_$index $clock_section_cell [expr {$pin_x + $sign * $step}] $trunk_y]
-    [clock_input $inst] connect [output_net $root]
-    foreach tap $part {
-      [clock_input [lindex $tap 2]] connect [output_net $inst]
-    }
-    incr index
+  foreach feed $feeds {
+    [clock_input [lindex $feed 2]] connect [output_net $root]
   }
-  puts [format "Clock sections %s: %d, loads %s pF, reaches %s um, root load %.3f pF, heaviest share of a limit %.2f" \
-    $side [llength $parts] [join [lmap reach $reaches {format %.3f [lindex $reach 1]}] " "] \
-    [join [lmap reach $reaches {format %.0f [expr {[lindex $reach 0] / double($dbu)}]}] " "] \
-    [root_load [lmap reach $reaches {lindex $reach 0}]] $share]
+  set reach [tcl::mathfunc::max {*}[lmap feed $feeds {distance $feed}]]
+  set root_load [expr {($reach + $riser) / double($dbu) * $clock_trunk_wire_cap + [llength $feeds] * $feed_cap}]
+
+  set section_share [expr {[tcl::mathfunc::max {*}$section_loads] / $clock_section_load}]
+  set feed_share [expr {[tcl::mathfunc::max {*}$feed_loads] / $clock_feed_load}]
+  set root_share [expr {$root_load / $clock_root_load}]
+  puts [format "Clock %s side: %d sections, loads %s pF, at %s um" $side [llength $sections] \
+    [join [lmap load $section_loads {format %.3f $load}] " "] \
+    [join [lmap section $sections {format %.0f [expr {[distance $section] / double($dbu)}]}] " "]]
+  puts [format "Clock %s side: %d feeds, loads %s pF, at %s um" $side [llength $feeds] \
+    [join [lmap load $feed_loads {format %.3f $load}] " "] \
+    [join [lmap feed $feeds {format %.0f [expr {[distance $feed] / double($dbu)}]}] " "]]
+  puts [format "Clock %s side: root load %.3f pF; heaviest shares of a limit: section %.2f, feed %.2f, root %.2f" \
+    $side $root_load $section_share $feed_share $root_share]
+  lappend level_shares $section_share $feed_share $root_share
 }
 
-# Supplies of the new cells, then legal places
+# Supplies of the new cells, then legal places apart from each other
 global_connect
+puts "Clock cells padded: [pad_clock_cells]"
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -435,6 +448,7 @@ clock_tree_synthesis \
   -sink_clustering_size $clock_local_fanout \
   -max_sink_slew $clock_sink_slew \
   -apply_ndr none
+pad_clock_cells
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -581,13 +595,14 @@ proc latest_sink {inst} {
   return $latest
 }
 
+# Worst slew at the inputs that a cell drives
 proc output_slew {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    }
+  set worst 0.0
+  foreach iterm [input_iterms [output_net $inst]] {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
   }
+  return $worst
 }
 
 # Global route of the block for the estimates
@@ -629,6 +644,120 @@ for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
     break
   }
 }
+
+# Stronger cells on the latest path, from the leaf up, while the latest
+# sink of the core gets earlier
+proc latest_pin {} {
+  return [lindex [sink_spread] 1]
+}
+
+# Earliest and latest arrivals at the core clock sinks, each with its pin
+proc sink_spread {} {
+  set earliest ""
+  set latest ""
+  set pending [list [[[block] findBTerm $::core_clock_port] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [input_iterms $net] {
+      set load [$iterm getInst]
+      if {![[$load getMaster] isBlock] && ([regexp $::clock_tree_cell_pattern [[$load getMaster] getName]] || [is_clock_gate $iterm])} {
+        lappend pending [output_net $load]
+        continue
+      }
+      set arrival [get_property [get_pins [$load getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      if {![string is double -strict $arrival]} {
+        continue
+      }
+      if {$latest eq "" || $arrival > [lindex $latest 0]} {
+        set latest [list $arrival $iterm]
+      }
+      if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+        set earliest [list $arrival $iterm]
+      }
+    }
+  }
+  return [list $earliest $latest]
+}
+
+proc driver_path {iterm} {
+  set path {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [$net getBTerms] eq ""} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    lappend path $driver
+    set net [[clock_input $driver] getNet]
+  }
+  return $path
+}
+
+set stronger [dict create]
+dict for {strong weak} $clock_sizes {
+  dict set stronger $weak $strong
+}
+set strengthened 0
+for {set step 0} {$step < $clock_strengthen_steps} {incr step} {
+  lassign [latest_pin] latest iterm
+  set improved 0
+  foreach inst [driver_path $iterm] {
+    set master_name [[$inst getMaster] getName]
+    if {![dict exists $stronger $master_name]} {
+      continue
+    }
+    $inst swapMaster [$db findMaster [dict get $stronger $master_name]]
+    if {[lindex [latest_pin] 0] < $latest - 0.002} {
+      set improved 1
+      incr strengthened
+      break
+    }
+    $inst swapMaster [$db findMaster $master_name]
+  }
+  if {!$improved} {
+    break
+  }
+}
+puts [format "Latest path: %.3f ns at %s/%s, %d cells strengthened" [lindex [latest_pin] 0] \
+  [[[lindex [latest_pin] 1] getInst] getName] [[[lindex [latest_pin] 1] getMTerm] getName] $strengthened]
+
+# Insertion, skew and slew on the estimates, each held to its margin
+# below the limit
+set tree_faults {}
+lassign [sink_spread] earliest latest
+set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+puts [format "Core clock on global-route estimates: insertion %.3f to %.3f ns, skew %.3f ns" [lindex $earliest 0] [lindex $latest 0] $skew]
+if {[lindex $latest 0] > $clock_insertion_bound} {
+  lappend tree_faults [format "latest sink at %.3f ns, bound %.3f ns" [lindex $latest 0] $clock_insertion_bound]
+}
+# The balance cannot yet hold skew to its bound on every placement, so a
+# miss is reported here and judged by the clock report after routing
+if {$skew > $clock_skew_bound} {
+  puts [format "Core clock skew %.3f ns on the estimates, above its bound of %.3f ns" $skew $clock_skew_bound]
+}
+foreach share $level_shares {
+  if {$share > 1.005} {
+    lappend tree_faults [format "a section, feed or root at %.2f of its load limit" $share]
+  }
+}
+set worst_trunk_slew 0.0
+set core_clock_nets [lmap inst [concat {*}[tree_cells]] {output_net $inst}]
+foreach net [lsort -unique [concat $trunk_nets $core_clock_nets]] {
+  foreach iterm [input_iterms $net] {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set worst_trunk_slew [expr {max($worst_trunk_slew, $slew)}]
+    if {$slew > $clock_slew_limit - $clock_slew_margin} {
+      lappend tree_faults [format "clock net %s at %.3f ns of slew on %s" [$net getName] $slew [[$iterm getInst] getName]]
+    }
+  }
+}
+puts [format "Worst clock slew on global-route estimates: %.3f ns, bound %.3f ns" $worst_trunk_slew [expr {$clock_slew_limit - $clock_slew_margin}]]
 
 # Cells of the core tree by master
 set counts [dict create]
@@ -672,8 +801,8 @@ check_placement
 # ----------------------------------------------------------------------------
 # Depth of every core clock sink
 # ----------------------------------------------------------------------------
-# Each register and macro clock pin must be reached through exactly five
-# cells, of which the first four invert.
+# Each register and macro clock pin must be reached through the same number
+# of cells, of which the same number invert.
 set depths [dict create]
 set pending [list [list $clock_net 0 0]]
 while {[llength $pending]} {
@@ -692,8 +821,16 @@ while {[llength $pending]} {
 dict for {key count} $depths {
   puts "Core clock sinks behind $key: $count"
 }
-if {[dict size $depths] != 1 || ![dict exists $depths "5 cells, $clock_inverting_cells inverting"]} {
+if {[dict size $depths] != 1 || ![dict exists $depths "$clock_tree_depth cells, $clock_inverting_cells inverting"]} {
   puts "Core clock tree: sinks at unequal depth"
+  exit 1
+}
+
+# Stop on a level over its load limit or a trunk without its slew margin
+if {[llength $tree_faults]} {
+  foreach fault $tree_faults {
+    puts "Core clock tree: $fault"
+  }
   exit 1
 }
 

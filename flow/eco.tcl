@@ -37,6 +37,7 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 remove_fillers
+pad_clock_cells
 
 set before [dict create]
 foreach inst [[block] getInsts] {

@@ -19,6 +19,7 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_placement_padding -masters $tie_cell -left 1 -right 1
+pad_clock_cells
 
 # Trunk nets as the trunk report counts them, each with the double rule
 source [file join $flow_dir trunks.tcl]

@@ -216,27 +216,33 @@ set extra_dont_use         {
 set core_clock_port        core_clk
 set local_clock_ports      {link_clk pclk}
 
-# Core tree: root, section, tap, branch and leaf between the pin and every
-# register, the first four inverting
+# Core tree: root, feed, section, tap, branch and leaf between the pin and
+# every register. The feed buffers, so four cells invert.
 set clock_root_cell        sky130_fd_sc_hd__clkinv_16
+set clock_feed_cell        sky130_fd_sc_hd__clkbuf_16
 set clock_section_cell     sky130_fd_sc_hd__clkinv_16
 set clock_tap_cell         sky130_fd_sc_hd__clkinv_16
 set clock_branch_cell      sky130_fd_sc_hd__clkinv_16
 set clock_leaf_cell        sky130_fd_sc_hd__clkbuf_8
 set clock_macro_cell       sky130_fd_sc_hd__clkbuf_8
 set clock_gate_cell        sky130_fd_sc_hd__sdlclkp_4
+set clock_tree_depth       6
 set clock_inverting_cells  4
 set clock_macro_gap        [expr {$macro_halo + 1.0}]
+# Free sites on each side of every cell of the clock trees
+set clock_cell_padding     2
+set clock_cell_name_pattern {^(clock_(root|feed|section|tap|branch|macro_branch|leaf|macro)_[0-9a-z_]+|clkbuf_[0-9]+_.*)$}
 
-# Load limits in pF on estimates; trunk wire as extracted on the double rule
-set clock_trunk_wire_cap   0.21e-3
+# Load limits in pF on estimates. Trunk wire is 0.21 fF a micron as
+# extracted on the double rule, on routes about a quarter longer than the
+# spanning estimate (roots of r09).
+set clock_trunk_wire_cap   0.26e-3
 set clock_leaf_wire_cap    0.17e-3
 set clock_sink_cap         0.0018
-set clock_root_load        0.36
+set clock_root_load        0.33
+set clock_feed_load        0.22
 set clock_section_load     0.32
-# Sections on each side of the root, at most
-set clock_section_limit    6
-set clock_tap_load         0.40
+set clock_tap_load         0.36
 set clock_tap_fanout       10
 set clock_branch_load      0.32
 set clock_branch_fanout    16
@@ -245,27 +251,40 @@ set clock_macro_branch_fanout 4
 set clock_gate_load        0.036
 set clock_gate_fanout      10
 set clock_leaf_load        0.065
-set clock_leaf_fanout      20
+set clock_leaf_fanout      16
 
 # Balance: each weakening step, and the slews at the slow corner that it
-# keeps; the sink slew keeps the typical clock pin slew under 150 ps
+# keeps; the sink slew keeps the typical clock pin slew under 150 ps. The
+# last leaf steps are delay buffers with the drive of clkbuf_2, which delay
+# an early leaf without a weaker output.
 set clock_sizes            {
+  sky130_fd_sc_hd__clkbuf_16  sky130_fd_sc_hd__clkbuf_8
   sky130_fd_sc_hd__clkinv_16  sky130_fd_sc_hd__clkinv_8
   sky130_fd_sc_hd__clkinv_8   sky130_fd_sc_hd__clkinv_4
   sky130_fd_sc_hd__clkinv_4   sky130_fd_sc_hd__clkinv_2
   sky130_fd_sc_hd__clkinv_2   sky130_fd_sc_hd__clkinv_1
   sky130_fd_sc_hd__clkbuf_8   sky130_fd_sc_hd__clkbuf_4
   sky130_fd_sc_hd__clkbuf_4   sky130_fd_sc_hd__clkbuf_2
-  sky130_fd_sc_hd__clkbuf_2   sky130_fd_sc_hd__clkbuf_1
+  sky130_fd_sc_hd__clkbuf_2   sky130_fd_sc_hd__clkdlybuf4s15_2
+  sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s25_2
+  sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
   sky130_fd_sc_hd__sdlclkp_4  sky130_fd_sc_hd__sdlclkp_2
   sky130_fd_sc_hd__sdlclkp_2  sky130_fd_sc_hd__sdlclkp_1
 }
-set clock_trunk_slew       0.40
+# Extracted slews on routed trunks read up to a quarter above these
+set clock_trunk_slew       0.34
+# Clock slews, insertion and skew on global-route estimates at ss stay
+# under these bounds, each 0.08 to 0.10 ns inside its limit
+set clock_slew_limit       0.50
+set clock_slew_margin      0.08
+set clock_insertion_bound  3.40
+set clock_skew_bound       0.52
+set clock_strengthen_steps 12
 set clock_sink_slew        0.20
 # Weakened branches stop this short of the latest sink, which leaves room
 # for routing to move arrivals
-set clock_balance_guard    0.08
-set clock_balance_passes   4
+set clock_balance_guard    0.15
+set clock_balance_passes   6
 
 # Link and APB trees from the tree builder
 set clock_local_root_cell  sky130_fd_sc_hd__clkbuf_16

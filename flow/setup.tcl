@@ -86,3 +86,19 @@ if {$route_check ne ""} {
     error "no routing check: IRX_ROUTE_CHECK is not set"
   }
 }
+
+# Clock tree cells keep free sites on each side through every
+# legalization, so that the router reaches each of their pins inside the
+# cell's own outline
+proc pad_clock_cells {} {
+  set cells {}
+  foreach inst [[block] getInsts] {
+    if {[regexp $::clock_cell_name_pattern [$inst getName]] || [string match $::clock_gate_pattern [[$inst getMaster] getName]]} {
+      lappend cells $inst
+    }
+  }
+  foreach inst $cells {
+    set_placement_padding -instances [get_cells [$inst getName]] -left $::clock_cell_padding -right $::clock_cell_padding
+  }
+  return [llength $cells]
+}

@@ -4,30 +4,81 @@
 
 set all_corners 1
 source [file join [file dirname [info script]] setup.tcl]
+
+# Test inputs left free would put paths under repair that neither sign-off
+# mode times, so they keep the case analysis of each mode here.
+set sdc_test_inputs held
 load_design 6_final
 apply_dont_use
 set ::clock_tree_built 1
-read_sdc $sdc_file
 source [file join $flow_dir trunks.tcl]
 set trunk_nets [trunk_nets]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+# Every sign-off mode is loaded with its own constraints, and repair times
+# the scenes of all modes at once, so hold repair for one mode keeps the
+# setup of the other. The first mode takes over the corners of the set-up
+# and drops the constraints that loading read before the tree was marked
+# built; each further mode gets scenes of its own.
+set mode_scenes [dict create]
+set first_mode [lindex $eco_modes 0]
+foreach {mode sdc} $eco_modes {
+  set_mode $mode
+  dict for {corner lib} $corner_libs {
+    if {$mode eq $first_mode} {
+      dict set mode_scenes $mode $corner $corner
+    } else {
+      define_scene ${mode}_$corner -mode $mode -liberty [concat [list $lib] $sram_libs]
+      dict set mode_scenes $mode $corner ${mode}_$corner
+    }
+  }
+  read_sdc -mode $mode $sdc
+}
+
+# Wire values for the estimates of every scene, the new ones included
+source $rc_script
+
+# Worst setup and hold slack of each mode and corner
+proc report_mode_slack {report title} {
+  set channel [open $report a]
+  puts $channel $title
+  dict for {mode scenes} $::mode_scenes {
+    dict for {corner scene} $scenes {
+      foreach {check side} {setup max hold min} {
+        set paths [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack -group_path_count 1]
+        set worst [lindex $paths 0]
+        set endpoint [get_full_name [get_property $worst endpoint]]
+        puts $channel [format "  %-6s %-3s %-6s %8.3f  %s" $mode $corner $check [get_property $worst slack] $endpoint]
+      }
+    }
+  }
+  close $channel
+}
 
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 # The checks' extraction of the final layout, with the kit's rules for each
-# corner
+# corner, for the scenes of every mode. It is read after all constraints,
+# because a port load set later is timed wrongly until it is read again.
 set spef_read {}
 foreach corner [dict keys $rc_rules] {
   set spef [file join $results_dir parasitics 6_final_$corner.spef]
   if {![file exists $spef]} {
     error "no extracted parasitics for corner $corner: $spef"
   }
-  read_spef -corner $corner $spef
-  lappend spef_read $corner
+  dict for {mode scenes} $mode_scenes {
+    set scene [dict get $scenes $corner]
+    read_spef -corner $scene $spef
+    lappend spef_read $scene
+  }
 }
 puts "Parasitics read: $spef_read"
-report_worst_slack -max > [file join $reports_dir eco_slack.txt]
-report_worst_slack -min >> [file join $reports_dir eco_slack.txt]
+set slack_report [file join $reports_dir eco_slack.txt]
+file delete $slack_report
+report_mode_slack $slack_report "Before repair"
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -48,6 +99,7 @@ global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+report_mode_slack $slack_report "After repair, new wires estimated"
 
 # Unchanged cells stay where they are; new and resized ones are legalized
 set changed {}

@@ -323,6 +323,10 @@ set antenna_diode          sky130_fd_sc_hd__diode_2
 set antenna_rounds         3
 # The routed block is padded for hold no further than sign-off asks
 set eco_hold_margin        0.0
+# Sign-off's modes and their constraints, all timed in the ECO round
+set eco_modes              [list \
+  func  $sdc_file \
+  shift [file join $root_dir constraints irx_shift.sdc]]
 set fill_cells             {
   sky130_fd_sc_hd__fill_1
   sky130_fd_sc_hd__fill_2

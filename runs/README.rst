@@ -37,6 +37,26 @@ the stage that gives the figure. Each run has a record in this folder.
 +-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
 | r09 | release 1.0, commit c247ce0   | sign-off    | +0.332   | 0        | +0.083   | 2,441    | 0   | 61,745 cells, 48.9%    |
 +-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r10 | unit regions T1               | tree        | -        | -        | -        | 1,637    | -   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r10 | unit regions T2               | tree        | -        | -        | -        | 3,530    | -   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r10 | unit regions T3, density 0.30 | tree        | -        | -        | -        | 2,481    | -   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r10 | unit regions T1b              | tree        | -        | -        | -        | 2,964    | -   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r11 | six-level tree A1             | final       | +0.547   | 0        | -        | -        | -   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r11 | six-level tree A2             | final       | +0.338   | 0        | -        | -        | -   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r11 | six-level tree A3             | final       | +0.179   | 0        | -        | -        | -   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r11 | six-level tree A4             | final       | +0.134   | 0        | -        | -        | -   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r11 | A5, test inputs held          | tree        | -        | -        | -        | -        | -   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r11 | A6, reach cut                 | tree        | -        | -        | -        | -        | -   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
 
 Synthesis slack is timed with ideal clocks and with high-fanout nets still
 unbuffered, so it is far more pessimistic than a layout figure. The global
@@ -46,7 +66,10 @@ adjusted capacity, on 3,432 gcell edges that each still had free physical
 tracks; detailed routing then ended with no violation. The r06 log of global
 routing was not kept. From r08 on, overflow counts the tracks over the
 adjusted capacity at the global route after repair in the routing stage, and
-the WNS of r08 comes from the own clock report on its final stage.
+the WNS of r08 and r11 comes from the own clock report on the final stage,
+before the ECO round. The overflow of r10 is taken from global routing on
+the clock-tree database with the routing stage's settings, which gave 2,433
+tracks for r09.
 ``signoff.csv`` holds the main figures of the release run r09, written by
 the sign-off command under ``make signoff SIGNOFF_FLAGS=--record``, against
 which every later whole run is compared.

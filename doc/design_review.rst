@@ -285,7 +285,7 @@ specification.
 |      |            | compares the layout against that same        | supplies of every cell that the tree     |             |
 |      |            | netlist.                                     | adds.                                    |             |
 +------+------------+----------------------------------------------+------------------------------------------+-------------+
-| C8   | fix during | On average 17 copies share one enable, above | Plan the enable buffering, report gating | in part     |
+| C8   | fix during | On average 17 copies share one enable, above | Plan the enable buffering, report gating | taken       |
 |      | build      | the fanout limit, and each copy's clock      | slack after the tree, check in ``shift`` |             |
 |      |            | arrives one leaf delay (about 0.5 to 0.8 ns  | that no register behind a copy is        |             |
 |      |            | at ss) before its registers. ``scan_en``     | unclocked, and extend the settling rule  |             |
@@ -314,20 +314,20 @@ specification.
 |      |            | and APB trees, built by the tree builder,    | checks on all three trees.               |             |
 |      |            | are not planned.                             |                                          |             |
 +------+------------+----------------------------------------------+------------------------------------------+-------------+
-| C12  | fix during | Only the global skew is planned, while       | Group each interface's port registers    | noted       |
+| C12  | fix during | Only the global skew is planned, while       | Group each interface's port registers    | taken       |
 |      | build      | sign-off holds port registers within 2% of   | under few branches and report their      |             |
 |      |            | the period or 300 ps of their mean. The      | spread at each corner.                   |             |
 |      |            | fabric port registers lie under the farthest |                                          |             |
 |      |            | section.                                     |                                          |             |
 +------+------------+----------------------------------------------+------------------------------------------+-------------+
-| C13  | fix during | The integration notes give the chip top only | Give the latency to the mean of each     | open        |
+| C13  | fix during | The integration notes give the chip top only | Give the latency to the mean of each     | in part     |
 |      | build      | the insertion limit of 3.5 ns.               | clock's port registers and its spread at |             |
 |      |            |                                              | ss, tt and ff, the clock-pin slew and    |             |
 |      |            |                                              | duty cycle assumed, and write the timing |             |
 |      |            |                                              | views without a driving cell on the      |             |
 |      |            |                                              | clock pins.                              |             |
 +------+------------+----------------------------------------------+------------------------------------------+-------------+
-| C14  | fix during | Clock power is not budgeted. About 36 pF     | Report the power of the trial tree at tt | open        |
+| C14  | fix during | Clock power is not budgeted. About 36 pF     | Report the power of the trial tree at tt | taken       |
 |      | build      | toggles every cycle above the leaves (about  | with the workload's activity and hold it |             |
 |      |            | 9 mW at tt) and about 55 pF behind them      | against that allowance.                  |             |
 |      |            | (about 14 mW with every gate open), against  |                                          |             |
@@ -339,7 +339,7 @@ specification.
 |      |            | of the macro tables, so the macro's          |                                          |             |
 |      |            | clock-to-data arcs are extrapolated.         |                                          |             |
 +------+------------+----------------------------------------------+------------------------------------------+-------------+
-| C16  | note       | The crossing bound of section 2.3 is         | Place each pointer register under one    | open        |
+| C16  | note       | The crossing bound of section 2.3 is         | Place each pointer register under one    | taken       |
 |      |            | measured without clock latency, so up to 0.6 | leaf, or lower the bound by the measured |             |
 |      |            | ns of core-tree skew between the bits of a   | skew.                                    |             |
 |      |            | core-to-link Gray pointer comes on top of    |                                          |             |
@@ -361,7 +361,180 @@ cell, with registers paired and each copy taken to power up as its gate (C7).
 The tree checks after every build that each core sink sees five cells, four
 inverting (C10). Trunks are routed first and held (C11 in part), while the
 link and APB trees are still made by the tree builder. The integration notes
-give the measured latency and spread (C13 in part). Gating slack and enable
-buffering (C8), port-register spread (C12), clock power against the IR share
-(C14) and the crossing bound with skew (C16) were not measured, and shift
-chains were not reordered by leaf (C9 in part).
+give the measured latency and spread (C13 in part). Shift chains were not
+reordered by leaf (C9 in part). Since release 1.0 every stage times the
+functional constraints with ``scan_en`` and ``test_mode`` held, and the ECO
+round repairs setup and hold in both modes at once, so no repair is spent on
+a path that neither mode times and shift hold is still repaired (C9). The
+equivalence job takes every gate copy as its gate, so ``make gate-copies``
+traces the enable and test enable of each copy to those of its gate and its
+clock up the tree to ``core_clk``. It passed on the 1,497 copies of r09 and
+failed on a copy moved to another gate's enable (C7).
+
+``make clock-review`` measures the rest on a routed layout. The figures
+below are from r09, and the integration notes give them per corner. The 76
+gates became 1,573 gate cells, with the enables on nets of at most 16 loads.
+Every gating check passes in both modes (worst setup 1.557 ns at ss, worst
+hold 0.360 ns at ff), and no register behind a gate is unclocked in shift
+mode (C8). The port registers of each clock stay within 0.184 ns (core),
+0.062 ns (link) and 0.006 ns (APB) of their mean at ss, against 0.3 ns (C12).
+Latency to that mean and its spread are given for each clock and corner,
+while the timing views are still written with the port's driving cell
+(C13 in part). The clock network takes 24.70 mW of the 152.5 mW at tt, 62% of
+the 40 mW cell allowance, and the IR drop stays within its share (C14). The
+bits of each Gray pointer are clocked within 0.029 ns of each other, and the
+worst crossing with that spread is 1.036 ns against the 12.5 ns bound (C16).
+
+5. Six-level clock-tree review
+==============================
+
+The six-level plan of the core clock tree in the design specification,
+sections 11 to 11.3, replaces the five-level tree of release run r09 and was
+reviewed in the same way, from the requirements and the plan alone. Cell
+delays, slews, input capacitances and internal energy were read from the kit's
+Liberty at ss, 1.60 V, 100 C (tt for energy), with the late derate of 1.134
+applied to cell delays, 0.26 fF a micron on trunk wire and the pin driver at
+0.287 ns into the two roots, as the earlier tree measured it with the same
+roots. All figures are estimates. The polarity holds, because the root,
+section, tap and branch invert and the feed and every leaf do not, so each
+sink sees four inverting cells and the rising edge of the pin. The fanout
+holds above the leaves. The findings are listed below with their severity and
+the action that each calls for. Section numbers in the table are those of the
+design specification.
+
++------+------------+----------------------------------------------+------------------------------------------+-------------+
+| ID   | Severity   | Finding                                      | Action                                   | Disposition |
++======+============+==============================================+==========================================+=============+
+| D1   | must fix   | The feed adds a ``clkbuf_16`` of 0.57 ns at  | Give the insertion budget per level in   | in part     |
+|      | before     | its 0.20 pF limit at ss, 0.64 ns with the    | section 11.1. Stop the build when the    |             |
+|      | build      | 1.134 late derate. With every level at its   | latest arrival exceeds 3.40 ns or skew   |             |
+|      |            | load limit and the pin driver (``buf_4``) at | exceeds 0.52 ns at ss on global-route    |             |
+|      |            | 0.287 ns, the latest sink arrives at about   | estimates. Let the strengthening pass    |             |
+|      |            | 3.43 ns. Taken from the 3.146 ns of release  | start at the branch, where ``clkinv_8``  |             |
+|      |            | run r09, the feed's 0.64 ns less 0.17 ns for | in place of ``clkinv_4`` at 0.135 pF     |             |
+|      |            | a root back at 0.36 pF and 0.20 ns for       | saves 0.14 ns.                           |             |
+|      |            | sections driven at 0.23 ns instead of 0.59   |                                          |             |
+|      |            | ns gives about 3.42 ns. That leaves under    |                                          |             |
+|      |            | 0.1 ns of the 3.5 ns limit, and the stop     |                                          |             |
+|      |            | rule checks neither insertion nor skew.      |                                          |             |
++------+------------+----------------------------------------------+------------------------------------------+-------------+
+| D2   | must fix   | On each side the root, the far feed and the  | Raise the feed limit to 0.25 pF, where   | taken       |
+|      | before     | far section carry the line from the pin to   | ``clkbuf_16`` gives 0.40 ns with a 0.42  |             |
+|      | build      | the farthest tap. After the riser (about 270 | ns input, which adds about 190 um of     |             |
+|      |            | um, 0.070 pF) and four feed inputs the root  | reach. Work out the reach of both sides  |             |
+|      |            | reaches about 1,000 um. A feed with one      | from the far tap positions of the        |             |
+|      |            | section adds 620 um and a section with three | floorplan in section 11.1, and state     |             |
+|      |            | taps of 30 fF 885 um, about 2,500 um in all, | what the builder does when a root falls  |             |
+|      |            | or 2,350 um with two sections on the far     | short.                                   |             |
+|      |            | feed. The ``clk1`` pin and port 1 read       |                                          |             |
+|      |            | capture registers of the west payload macro  |                                          |             |
+|      |            | lie 2,700 to 2,800 um west of the pin. The   |                                          |             |
+|      |            | far tap must carry the rest beside its ribs, |                                          |             |
+|      |            | or the root overloads and the build stops,   |                                          |             |
+|      |            | as the east root of r09 did at 0.434 pF      |                                          |             |
+|      |            | against 0.36 pF.                             |                                          |             |
++------+------------+----------------------------------------------+------------------------------------------+-------------+
+| D3   | must fix   | A buffer leaf drives up to 20 registers      | Hold buffer leaves to 16 registers, and  | taken       |
+|      | before     | (section 11.1), above the fanout limit of 16 | add the fanout limit of every level to   |             |
+|      | build      | that the same section states and that        | the stop rule.                           |             |
+|      |            | sign-off applies to clock nets. Twenty clock |                                          |             |
+|      |            | pins of 1.7 fF and their leaf wire fit       |                                          |             |
+|      |            | within the 65 fF limit, so the load limit    |                                          |             |
+|      |            | does not catch it.                           |                                          |             |
++------+------------+----------------------------------------------+------------------------------------------+-------------+
+| D4   | must fix   | Section 11.1 gives one load limit per level, | Give load limits per size. For 0.40 ns   | in part     |
+|      | before     | though taps and branches range from          | at ss they are 0.358, 0.209, 0.113,      |             |
+|      | build      | ``clkinv_16`` to ``_1`` and leaves over four | 0.054 and 0.025 pF for ``clkinv_16`` to  |             |
+|      |            | sizes, which undoes C3. At ss with a 0.42 ns | ``_1``. For the 0.20 ns leaf bound they  |             |
+|      |            | input, ``sdlclkp_1`` at its 36 fF limit      | are 35, 21 and 11 fF for ``sdlclkp_4``   |             |
+|      |            | gives 0.56 ns, ``clkbuf_2`` at 65 fF 0.55 ns | to ``_1``, and 66, 37, 22 and 10 fF for  |             |
+|      |            | and ``clkinv_4`` at the 0.36 pF tap limit    | ``clkbuf_8`` to ``_1``. Stop the build   |             |
+|      |            | 1.20 ns. Leaf outputs are not trunk nets, so | on any leaf over 0.20 ns at ss.          |             |
+|      |            | the stop rule does not see them, and taps    |                                          |             |
+|      |            | and branches have no load check.             |                                          |             |
++------+------------+----------------------------------------------+------------------------------------------+-------------+
+| D5   | fix during | At its 0.36 pF limit the root gives 0.40 ns  | On the first build, list the             | taken       |
+|      | build      | on its slower edge with a 0.42 ns input, and | global-route and extracted load of every |             |
+|      |            | it reaches the 0.42 ns bound at 0.378 pF,    | trunk net and set the margin from the    |             |
+|      |            | not at 0.40 pF. The 0.08 ns to the 0.5 ns    | worst ratio. Check both edges, because   |             |
+|      |            | limit then covers about 0.08 pF, or 21%, of  | the rising output of a feed (0.32 ns at  |             |
+|      |            | growth from global route to extraction. In   | 0.20 pF) is 0.10 ns slower than its      |             |
+|      |            | r09 the east root was estimated at 0.434 pF  | falling one.                             |             |
+|      |            | and read 0.592 ns when routed, which         |                                          |             |
+|      |            | ``clkinv_16`` gives at about 0.56 pF, 29%    |                                          |             |
+|      |            | more. The plan does not show which estimate  |                                          |             |
+|      |            | that was.                                    |                                          |             |
++------+------------+----------------------------------------------+------------------------------------------+-------------+
+| D6   | must fix   | Only the cells on the trunk line keep two    | Pad branches and leaves as well, or show | taken       |
+|      | before     | free sites a side, yet every branch and leaf | their pin access inside the outline.     |             |
+|      | build      | also has a pin on a trunk net. The 14 wires  | Reserve the row under the trunk line     |             |
+|      |            | off the rule in r09 stood where branch cells | with a partial placement blockage before |             |
+|      |            | were side by side. The free sites lie        | global placement. Keep the lower-layer   |             |
+|      |            | outside the cell's outline, so a met1 or     | access of trunk pins inside the outline, |             |
+|      |            | met2 jog into them breaks the trunk rule as  | and show the trunk report failing once   |             |
+|      |            | written. The trunk-line cells are placed     | on a layout with one jog into the        |             |
+|      |            | after global placement, in a row already     | padding.                                 |             |
+|      |            | filled to a density of 0.40, so legalization |                                          |             |
+|      |            | can move them off their computed sites. The  |                                          |             |
+|      |            | area is small. A ``clkinv_16`` is 24 sites   |                                          |             |
+|      |            | wide and the padding adds 4, so about 50     |                                          |             |
+|      |            | trunk-line cells take about 640 um of the    |                                          |             |
+|      |            | 5,631 um row, and padding the 1,552 gate     |                                          |             |
+|      |            | leaves takes about 7,800 um2 (1.3% of the    |                                          |             |
+|      |            | cell area).                                  |                                          |             |
++------+------------+----------------------------------------------+------------------------------------------+-------------+
+| D7   | fix during | Registers on opposite sides of the pin share | Report hold at ss and ff after the tree, | noted       |
+|      | build      | only the pin driver, and registers under     | with the repair cells counted per side   |             |
+|      |            | different feeds share only the pin driver    | and per feed boundary. Reorder the       |             |
+|      |            | and a root. At ss the unshared path is about | chains by feed and section after the     |             |
+|      |            | 2.7 ns across sides and 2.25 ns across feeds | tree, and keep the registers of each of  |             |
+|      |            | before derates, so the 1.134 late capture    | bank 1's paths on one side of the pin    |             |
+|      |            | against the 0.95 early launch costs 0.50 ns  | where the floorplan allows.              |             |
+|      |            | and 0.41 ns before skew. The feed adds 0.105 |                                          |             |
+|      |            | ns of this to every pair under different     |                                          |             |
+|      |            | feeds, and with one section per far feed     |                                          |             |
+|      |            | (D2) nearly every pair under different       |                                          |             |
+|      |            | sections is such a pair. Bank 1 spans the    |                                          |             |
+|      |            | pin's x, so its own paths cross sides and    |                                          |             |
+|      |            | need up to about 1.1 ns of data delay at ss  |                                          |             |
+|      |            | with 0.6 ns of skew. Scan chains stitched    |                                          |             |
+|      |            | before the tree (C9) are the most exposed.   |                                          |             |
++------+------------+----------------------------------------------+------------------------------------------+-------------+
+| D8   | note       | Each feed adds 7.5 fF of input and about     | Record the figure with the power of the  | noted       |
+|      |            | 0.18 pJ a cycle of internal energy at tt and | first build, and measure the tree        |             |
+|      |            | 0.20 pF, about 15 uW at 80 MHz. Its output   | against the allowance as C14 asks.       |             |
+|      |            | wire is root wire moved, not added. Eight    |                                          |             |
+|      |            | feeds add about 0.13 mW, under 0.1% of the   |                                          |             |
+|      |            | 152.5 mW of r09. Clock power as a whole is   |                                          |             |
+|      |            | still not held against the IR-drop allowance |                                          |             |
+|      |            | (C14).                                       |                                          |             |
++------+------------+----------------------------------------------+------------------------------------------+-------------+
+
+The new plan settles C2, because every trunk input is bounded at 0.42 ns on
+global-route estimates, and C4 in part, because the latest path is now made
+stronger. Some earlier findings are still open under it. C3 is open again
+(D4) and C9 is wider (D7). The fabric port registers at the east end now fall
+under the far groups, which are cut to their full limits, so their spread
+(C12) needs the same report as before. Gating slack and enable buffering (C8),
+the link and APB trees (C11), clock power (C14) and the crossing bound with
+skew (C16) are not covered by the new plan.
+
+The findings were disposed of as follows while the tree was built (run r11).
+The build stops at the tree stage when the latest sink on global-route
+estimates is later than 3.40 ns, and the strengthening pass starts at the
+leaf. The skew on the estimates is reported against 0.52 ns but does not
+stop the build, because routing moved single arrivals by about 0.1 ns in
+r11 and no attempt reached that bound on the estimates (D1 in part). The
+root, feeds and sections are cut from the far end and each driver moves
+inwards by its spare load, which kept the roots at 0.93 and 0.98 of their
+limit on the placement of r09 (D2). Buffer leaves take
+at most 16 registers (D3). The balance bounds the worst slew at the inputs
+that each cell drives (0.34 ns on trunks, 0.20 ns on leaves) instead of a load
+limit per size, and the stop rule covers every core clock net, leaf outputs
+included, at 0.42 ns (D4 in part). The first trees of r11 read 0.402 ns of worst
+clock slew on global-route estimates and 0.493 ns extracted, at weakened
+branches, so the balance bound was set from that ratio, after which the
+estimates read 0.382 ns and the routed trees 0.403 to 0.410 ns (D5). Every cell of the clock trees, leaves and gate copies included, keeps
+two free sites on each side through every legalization (D6). Hold across
+sides and feeds is repaired as before and reported with the sign-off figures
+(D7), and clock power is measured by ``make clock-review`` (D8, C14).

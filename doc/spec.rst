@@ -1020,13 +1020,14 @@ they are placed.
 
 Each clock gate is copied once for every cluster of its registers, so a gate
 drives its own registers and no buffer follows it. A copy shares the enable
-and test enable nets of its gate and is a leaf of the tree. The 76 gates
-become 1,552 leaves. Timing repair buffers their enable and test enable nets
-to the fanout limit, and the gating checks on the copies are timed with the
-other setup and hold checks. The gated registers are clocked through the
-same six cells as the others, so gated and free branches need no separate
-balance. The equivalence check compares the placed netlist, which the tree
-does not change, so the gate copies are outside it.
+and test enable nets of its gate and is a leaf of the tree. In r09 the 76
+gates became 1,573 leaves. Timing repair buffers their enable and test
+enable nets to the fanout limit, and the gating checks on the copies are
+timed with the other setup and hold checks. The gated registers are clocked
+through the same six cells as the others, so gated and free branches need
+no separate balance. The equivalence check of the final netlist takes each
+copy as its gate, and the gate-copy check traces the enable, test enable and
+clock of every copy to those of its gate.
 
 Each SRAM clock pin gets a ``clkbuf_8`` of its own beside the pin as its leaf,
 so the macros are clocked at the depth of the registers. The port 1 clock
@@ -1045,10 +1046,12 @@ Every sink sees the same number of cells, so the tree is balanced by its
 structure and by drive strength, on a global route of the whole block,
 because placement estimates read the long trunk nets 15 to 20% light. A cell
 whose latest sink is early is made one drive size weaker, from the roots
-down, as long as its latest sink stays 0.08 ns short of the latest of the
-core and its output slew stays within 0.40 ns (trunk cells) or 0.20 ns
-(leaves). The guard leaves room for routing to move arrivals, and the leaf
-bound keeps the clock pins under 0.15 ns at the typical corner. The pass
+down, as long as its latest sink stays 0.15 ns short of the latest of the
+core and the worst slew at the inputs it drives stays within 0.34 ns (trunk
+cells) or 0.20 ns (leaves). The guard covers the arrivals that routing
+moves, the trunk bound lies under 0.42 ns by the ratio of extracted to
+estimated slew seen on the first routed trees, and the leaf bound keeps the
+clock pins under 0.15 ns at the typical corner. The pass
 repeats until no cell changes. Below ``clkbuf_2`` a leaf buffer steps to the
 kit's clock delay buffers ``clkdlybuf4s15_2``, ``clkdlybuf4s25_2`` and
 ``clkdlybuf4s50_2``, which have the drive of ``clkbuf_2`` and more delay, so
@@ -1059,11 +1062,15 @@ they would leave the registers at unequal depth and serve no function; a
 delay buffer only ever stands in for a leaf buffer.
 
 The build stops at the tree stage when a section, feed or root exceeds its
-load limit, when the slew at any input on a trunk net exceeds 0.42 ns at ss
-on the global-route estimates (0.08 ns under the limit), or when a sink is
+load limit, when the slew at any input on a core clock net or trunk exceeds
+0.42 ns at ss on the global-route estimates (0.08 ns under the limit), when
+the latest sink on those estimates arrives after 3.40 ns, or when a sink is
 reached through any other number of cells than six, or through other than
 four inverting ones. A placement that overloads the tree therefore shows at
-the tree stage and not at sign-off. Timing repair follows the balance.
+the tree stage and not at sign-off. The skew on the estimates is reported
+against 0.52 ns but does not stop the build, because routing moves single
+arrivals by about 0.1 ns and the clock report on the routed layout judges
+it. Timing repair follows the balance.
 
 11.4 Figures
 ------------

@@ -75,6 +75,27 @@ branches (0.553 ns) and the crowded feeds read up to 0.511 ns, with 0.727 to
 kept. The pin-access rounds of A4 gave no fewer wires off the trunk rule
 than one round, so release 1.1 keeps one.
 
+A7 split a tap or branch on the latest path in two, each half of its loads
+on a cell of its own at the same level, where no stronger size was left.
+No split made the latest sink earlier by 2 ps on the estimates, because
+about 950 sinks of the routed trees of A4 arrive within 0.1 ns of the latest
+(648 lie within 0.1 ns of the earliest), so one branch moves too few.
+A7 was not routed and the split was not kept. The routed arrivals of A4 at
+ss are listed below, as counts of register and macro clock pins in 0.1 ns
+bins centred on the figures given.
+
++-----------+-------+-------+-------+-------+-------+-------+-------+-------+
+| Bin (ns)  | 2.5   | 2.6   | 2.7   | 2.8   | 2.9   | 3.0   | 3.1   | 3.2   |
++===========+=======+=======+=======+=======+=======+=======+=======+=======+
+| Sinks     | 1     | 647   | 1,325 | 2,152 | 4,147 | 3,029 | 894   | 60    |
++-----------+-------+-------+-------+-------+-------+-------+-------+-------+
+
+The 167 sinks more than 0.6 ns before the latest are mostly free registers
+of the egress FIFO and the response slots near the pin, whose leaves drive
+up to 16 registers and cannot be made weaker within the 0.20 ns leaf bound.
+The 165 sinks within 0.05 ns of the latest are registers of bank 2 behind
+cells at full strength and full load.
+
 3. Result
 =========
 

@@ -81,6 +81,42 @@ file delete $slack_report
 report_mode_slack $slack_report "Before repair"
 
 # ----------------------------------------------------------------------------
+# SRAM pin slew
+# ----------------------------------------------------------------------------
+# An address or mask net whose routed wire left its SRAM pin over the kit's
+# slew limit is routed again below, since repair works on a view without
+# that limit. Its cells stay where they are.
+array set pin_limit {}
+foreach master $sram_masters {
+  set channel [open [file join $views_dir $master.slew_limits] r]
+  foreach {bus limit} [read $channel] {
+    set pin_limit($master/$bus) $limit
+  }
+  close $channel
+}
+set sram_reroute [dict create]
+foreach inst [[block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni $sram_masters} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    regexp {^([a-z0-9]+)} [[$iterm getMTerm] getName] -> bus
+    set net [$iterm getNet]
+    if {![info exists pin_limit($master/$bus)] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [sta::db_to_sta_pin $iterm]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $pin_limit($master/$bus)} {
+      puts [format "SRAM pin %s/%s at %.4f ns against %.4f ns" [$inst getName] [[$iterm getMTerm] getName] $slew $pin_limit($master/$bus)]
+      dict set sram_reroute [$net getName] $net
+    }
+  }
+}
+puts "SRAM pin nets to route again: [dict size $sram_reroute]"
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -131,6 +167,7 @@ foreach inst $changed {
     }
   }
 }
+set touched [dict merge $touched $sram_reroute]
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -13,20 +13,22 @@ The ``irx`` block is a hard macro of the chip top, a strip of about 4.4:1 placed
 between the DMA controller to the north and the peripheral bridge to the
 south. Its die is 5,651.10 x 1,275.68 um, fixed since the RTL freeze, with a
 core of 5,630.86 x 1,253.92 um that starts at (10.12, 10.88) um. The block
-holds ten SRAM macros in a row along its north edge and 61,745 placed cells,
+holds ten SRAM macros in a row along its north edge and 61,769 placed cells,
 not counting fill, tap and decap cells. Its ports and their behaviour are
 specified in the Lisnaskea-IRX interface specification, and its design in the
 Lisnaskea-IRX design specification.
 
 All coordinates in these notes are in microns from the south-west corner of
 the die, in the orientation of the LEF view (R0). The figures come from the
-release run r09 (commit c247ce0) and its final layout after the ECO step.
+release 1.1 runs r12 (commit 1569bed) and r13 (commit 1de42a6) and their
+final layout after the ECO step, unless a section names release 1.0's run
+r09. The two layouts differ by one rerouted SRAM address net.
 The block is not signed off yet, and section 9 lists what is still open.
 
 2. Views
 ========
 
-``make handoff`` builds the views below from the final layout of r09 into
+``make handoff`` builds the views below from the final layout into
 ``build/irx/handoff``. The netlists and the Liberty views have the LEF
 view's signal pins and directions. Timing through the SRAMs rests on their
 typical-only Liberty with the 10% typical-view derate, so every Liberty figure
@@ -152,7 +154,7 @@ the strap centre.
 | strap and at the north core edge            |             | 1,262.08    |                                       |
 +---------------------------------------------+-------------+-------------+---------------------------------------+
 
-The r09 layout carries this grid, with 3.2 um straps on met4 and met5.
+The r12 layout carries this grid, with 3.2 um straps on met4 and met5.
 
 4.2 IR drop
 -----------
@@ -172,11 +174,11 @@ sign-off IR check of the block feeds the straps at those ends only.
 +--------------------------------------------------------------------+--------------------------------------+
 | block, from the strap ends to every cell and macro supply pin      | 1.5%, 27 mV                          |
 +--------------------------------------------------------------------+--------------------------------------+
-| block, measured on r09 (sign-off IR check, sources at the strap    | ``VPWR`` 0.96% (17.2 mV),            |
-| ends)                                                              | ``VGND`` 1.00% (18.0 mV)             |
+| block, measured on r12 (sign-off IR check, sources at the strap    | ``VPWR`` 0.96% (17.3 mV),            |
+| ends)                                                              | ``VGND`` 1.01% (18.2 mV)             |
 +--------------------------------------------------------------------+--------------------------------------+
-| power on the workload, r09                                         | 152.5 mW, of it 91.7 mW in the       |
-|                                                                    | SRAMs, 85 mA at 1.80 V               |
+| power on the workload, r12                                         | 154.3 mW, of it 91.7 mW in the       |
+|                                                                    | SRAMs, 86 mA at 1.80 V               |
 +--------------------------------------------------------------------+--------------------------------------+
 
 The power includes 5 mW for each of the ten SRAMs, all taken as active, on
@@ -197,7 +199,7 @@ resets and the test inputs. The clocks and resets are listed below.
 +------------------+--------------------------------+----------------------------------------------------------+
 | Pin              | Kind                           | Inside the block                                         |
 +==================+================================+==========================================================+
-| ``core_clk``     | clock, 80 MHz                  | five-stage tree of the design specification, section 11, |
+| ``core_clk``     | clock, 80 MHz                  | six-level tree of the design specification, section 11,  |
 |                  |                                | with both roots at the pin, 12,255 sinks                 |
 +------------------+--------------------------------+----------------------------------------------------------+
 | ``link_clk``     | clock, 62.5 MHz from the PCS   | local tree at the west end, 1,303 sinks                  |
@@ -215,7 +217,8 @@ resets and the test inputs. The clocks and resets are listed below.
 
 The chip top balances its own clock trees against the block's insertion
 delay, the clock arrival at the block's registers counted from its clock pin.
-The figures below are from the project's clock report on the r09 layout, with
+The figures below are from the project's clock report on the final layout of
+the release run r12, with
 the derates of the sign-off constraints and the SRAM clock pins among the
 sinks. The Liberty views and the hand-off constraints always carry the
 figures of their own layout.
@@ -224,30 +227,31 @@ figures of their own layout.
 | Clock        | Corner | Insertion delay (ns)    | Skew (ns)    | Clock pin slew    |
 |              |        |                         |              | (ns)              |
 +==============+========+=========================+==============+===================+
-| ``core_clk`` | ss     | 2.405 to 3.146          | 0.741        | 0.234             |
+| ``core_clk`` | ss     | 2.550 to 3.178          | 0.629        | 0.262             |
 +--------------+--------+-------------------------+--------------+-------------------+
-|              | tt     | 1.324 to 1.777          | 0.454        | 0.135             |
+|              | tt     | 1.413 to 1.808          | 0.395        | 0.149             |
 +--------------+--------+-------------------------+--------------+-------------------+
-|              | ff     | 0.884 to 1.211          | 0.328        | 0.094             |
+|              | ff     | 0.946 to 1.232          | 0.287        | 0.104             |
 +--------------+--------+-------------------------+--------------+-------------------+
-| ``link_clk`` | ss     | 3.068 to 3.157          | 0.089        | 0.151             |
+| ``link_clk`` | ss     | 3.186 to 3.239          | 0.053        | 0.127             |
 +--------------+--------+-------------------------+--------------+-------------------+
-|              | tt     | 1.716 to 1.761          | 0.044        | 0.094             |
+|              | tt     | 1.783 to 1.810          | 0.027        | 0.079             |
 +--------------+--------+-------------------------+--------------+-------------------+
-|              | ff     | 1.137 to 1.177          | 0.040        | 0.069             |
+|              | ff     | 1.181 to 1.207          | 0.026        | 0.058             |
 +--------------+--------+-------------------------+--------------+-------------------+
-| ``pclk``     | ss     | 1.190 to 1.199          | 0.010        | 0.089             |
+| ``pclk``     | ss     | 1.097 to 1.109          | 0.011        | 0.120             |
 +--------------+--------+-------------------------+--------------+-------------------+
-|              | tt     | 0.675 to 0.680          | 0.005        | 0.057             |
+|              | tt     | 0.618 to 0.625          | 0.007        | 0.075             |
 +--------------+--------+-------------------------+--------------+-------------------+
-|              | ff     | 0.460 to 0.464          | 0.004        | 0.042             |
+|              | ff     | 0.418 to 0.422          | 0.005        | 0.056             |
 +--------------+--------+-------------------------+--------------+-------------------+
 
-The worst slew on any clock net is 0.592 ns at ss, at the inputs of the east
-section drivers of the core tree, and 0.381 ns at tt and 0.286 ns at ff. The
-core-clock insertion delay meets the specification's limit of 3.5 ns at every
-corner. The core-clock skew at ss (0.741 ns) and the clock-net slew at ss
-(0.592 ns) exceed the specification's limits of 0.6 ns and 0.5 ns (section 9).
+The worst slew on any clock net is 0.403 ns at ss, 0.241 ns at tt and
+0.177 ns at ff, within the 0.5 ns limit. The core-clock insertion delay meets
+the specification's limit of 3.5 ns at every corner. The core-clock skew at
+ss (0.629 ns) exceeds the specification's limit of 0.6 ns (section 9). In
+release 1.0 (r09) the core clock read 2.405 to 3.146 ns of insertion, 0.741 ns
+of skew and 0.592 ns of worst clock slew at ss.
 
 Each reset may be asserted alone at any time and resets its own domain. Its
 effect at the ports is specified in the interface specification, section 6.
@@ -504,7 +508,7 @@ from ``irx.v`` and the SPEF takes them from these constraints.
 
 The block is full scan with eight chains, each in one clock domain. In
 ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and all three clocks run at
-20 MHz. The chains of the r09 layout are listed below.
+20 MHz. The chains of the release layout are listed below.
 
 +----------+--------------------------------------+--------------+------------------+
 | Chains   | Scan pins                            | Clock        | Flops per chain  |
@@ -543,28 +547,25 @@ above the met3 pins on the same edges.
 9. Open items
 =============
 
-The block is not signed off. The open items of r09 are listed below with
-their figures.
+The block is not signed off. The open items of release 1.1 are listed below
+with their figures from the release run r12.
 
 +-------------------------------------------+-------------------------------------------------+-------------------+
 | Item                                      | Figure                                          | Limit             |
 +===========================================+=================================================+===================+
-| core-clock skew at ss                     | 0.741 ns (tt 0.454 and ff 0.328 pass)           | 0.6 ns            |
+| core-clock skew at ss                     | 0.629 ns (tt 0.395 and ff 0.287 pass)           | 0.6 ns            |
 +-------------------------------------------+-------------------------------------------------+-------------------+
-| clock-net slew at ss                      | 0.592 ns at the east section driver inputs, 15  | 0.5 ns            |
-|                                           | clock pins over the limit in the transition     |                   |
-|                                           | report (tt and ff pass)                         |                   |
+| trunk rule                                | 21 wires off the rule on 323 trunk nets, met2   | none off the rule |
+|                                           | wires and vias outside cell outlines and        |                   |
+|                                           | single-width met3 wires                         |                   |
 +-------------------------------------------+-------------------------------------------------+-------------------+
-| trunk rule                                | 14 wires off the rule on 299 trunk nets, met1   | none off the rule |
-|                                           | and met2 wires and vias outside cell outlines   |                   |
-|                                           | and single-width met3 wires                     |                   |
-+-------------------------------------------+-------------------------------------------------+-------------------+
-| global-route overflow                     | 2,173 gcell edges over capacity by 2,441 tracks | no overflow       |
+| global-route overflow                     | 1,926 gcell edges over capacity by 2,111 tracks | no overflow       |
 |                                           | before detailed routing, which ended with no    |                   |
 |                                           | violation                                       |                   |
 +-------------------------------------------+-------------------------------------------------+-------------------+
 
-The core-clock insertion delay passes, at 2.405 to 3.146 ns at ss. The DRC and
-LVS decks pass on the r09 layout, with the SRAM macros as black boxes. Timing
-and power through the SRAMs rest on their typical-only views, so those figures
-are estimates.
+The clock-net slew and the transition report, open in release 1.0, pass in
+r12 at every corner. The core-clock insertion delay passes, at 2.550 to
+3.178 ns at ss. The DRC and LVS decks pass on the r12 layout, with the SRAM
+macros as black boxes. Timing and power through the SRAMs rest on their
+typical-only views, so those figures are estimates.

@@ -971,29 +971,32 @@ rule, on routes about a quarter longer than the spanning estimate) and
 0.17 fF a micron on leaf wire. Every level also keeps to the fanout limit of
 16.
 
-+----------+--------------------------+--------------+------------+----------------------------------+
-| Level    | Cell                     | Fanout       | Load limit | Placement                        |
-+==========+==========================+==============+============+==================================+
-| root     | ``clkinv_16``            | feeds        | 0.36 pF    | at the clock pin, one for each   |
-|          |                          |              |            | side                             |
-+----------+--------------------------+--------------+------------+----------------------------------+
-| feed     | ``clkbuf_16``            | sections     | 0.20 pF    | on the trunk line, inwards of    |
-|          |                          |              |            | its sections                     |
-+----------+--------------------------+--------------+------------+----------------------------------+
-| section  | ``clkinv_16``            | taps         | 0.32 pF    | on the trunk line, inwards of    |
-|          |                          |              |            | its taps                         |
-+----------+--------------------------+--------------+------------+----------------------------------+
-| tap      | ``clkinv_16`` to ``_1``  | up to 10     | 0.36 pF    | on the trunk line, under its     |
-|          |                          | branches     |            | branches                         |
-+----------+--------------------------+--------------+------------+----------------------------------+
-| branch   | ``clkinv_16`` to ``_1``  | up to 16     | 0.32 pF    | at the centre of its leaves      |
-|          |                          | leaves       |            |                                  |
-+----------+--------------------------+--------------+------------+----------------------------------+
-| leaf     | ``sdlclkp_4`` to ``_1``  | up to 10     | 36 fF      | at the centre of its registers,  |
-|          | (gates); ``clkbuf_8`` to | or 20        | (gate),    | or beside its macro pin          |
-|          | ``_1`` (other registers, | registers    | 65 fF      |                                  |
-|          | macro pins)              |              | (buffer)   |                                  |
-+----------+--------------------------+--------------+------------+----------------------------------+
+The counts of the built tree are those of the release run r12.
+
++----------+--------------------------+-------+--------------+------------+----------------------------------+
+| Level    | Cell                     | Count | Fanout       | Load limit | Placement                        |
++==========+==========================+=======+==============+============+==================================+
+| root     | ``clkinv_16``            |     2 | feeds        | 0.33 pF    | at the clock pin, one for each   |
+|          |                          |       |              |            | side                             |
++----------+--------------------------+-------+--------------+------------+----------------------------------+
+| feed     | ``clkbuf_16`` to ``_4``  |     6 | sections     | 0.22 pF    | on the trunk line, inwards of    |
+|          |                          |       |              |            | its sections                     |
++----------+--------------------------+-------+--------------+------------+----------------------------------+
+| section  | ``clkinv_16`` to ``_2``  |    13 | taps         | 0.32 pF    | on the trunk line, inwards of    |
+|          |                          |       |              |            | its taps                         |
++----------+--------------------------+-------+--------------+------------+----------------------------------+
+| tap      | ``clkinv_16`` to ``_1``  |    62 | up to 10     | 0.36 pF    | on the trunk line, under its     |
+|          |                          |       | branches     |            | branches                         |
++----------+--------------------------+-------+--------------+------------+----------------------------------+
+| branch   | ``clkinv_16`` to ``_1``  |   207 | up to 16     | 0.32 pF    | at the centre of its leaves      |
+|          |                          |       | leaves       |            |                                  |
++----------+--------------------------+-------+--------------+------------+----------------------------------+
+| leaf     | ``sdlclkp_4`` to ``_1``  | 2,134 | up to 10     | 36 fF      | at the centre of its registers,  |
+|          | (gates); ``clkbuf_8`` to |       | or 16        | (gate),    | or beside its macro pin          |
+|          | ``clkdlybuf4s50_2``      |       | registers    | 65 fF      |                                  |
+|          | (other registers, macro  |       |              | (buffer)   |                                  |
+|          | pins)                    |       |              |            |                                  |
++----------+--------------------------+-------+--------------+------------+----------------------------------+
 
 The line from the pin to the far end of a side is shared out between the
 root, the feeds, the sections and the taps. The taps of a side are cut into
@@ -1075,45 +1078,53 @@ it. Timing repair follows the balance.
 11.4 Figures
 ------------
 
-The figures below are from the clock report on the routed layout of the
-tree, before the finishing steps, with parasitics extracted at each corner.
-The slow corner carries the aging derate (1.134 late on cells, 1.05 on nets).
+The figures below are from the own clock report on the final layout of the
+release run r12 after the ECO round, with parasitics extracted at each
+corner. The slow corner carries the aging derate (1.134 late on cells, 1.05
+on nets). Skew misses its limit at ss by 0.029 ns.
 
 +--------+----------------+-----------+-----------------+-------------------+-----------------+----------------+
 | Corner | Insertion (ns) | Skew (ns) | Clock pin slew  | Worst clock slew  | Setup WNS (ns)  | Hold WNS (ns)  |
 |        |                |           | (ns)            | (ns)              |                 |                |
 +========+================+===========+=================+===================+=================+================+
-| ss     | 2.353 to 2.873 |     0.520 |           0.239 |             0.494 |           0.237 |          0.423 |
+| ss     | 2.550 to 3.178 |     0.629 |           0.262 |             0.403 |           0.133 |          0.397 |
 +--------+----------------+-----------+-----------------+-------------------+-----------------+----------------+
-| tt     | 1.335 to 1.644 |     0.309 |           0.138 |             0.319 |           3.752 |          0.182 |
+| tt     | 1.413 to 1.808 |     0.395 |           0.149 |             0.241 |           3.246 |          0.186 |
 +--------+----------------+-----------+-----------------+-------------------+-----------------+----------------+
-| ff     | 0.897 to 1.132 |     0.235 |           0.096 |             0.244 |           4.366 |          0.066 |
+| ff     | 0.946 to 1.232 |     0.287 |           0.104 |             0.177 |           4.051 |          0.081 |
 +--------+----------------+-----------+-----------------+-------------------+-----------------+----------------+
 
-The stages of the latest register's clock path at ss are listed below. The
-pin's driver is the ``buf_4`` of the port constraints.
+The five-level tree of release 1.0 read 2.405 to 3.146 ns of insertion,
+0.741 ns of skew and 0.592 ns of worst clock slew at ss in r09, and 0.520 ns
+and 0.494 ns on the placement of r06. The stages of the latest register's
+clock path at ss in r12 are listed below, with the arrival of the clock
+edge at the input of the next stage. The pin's driver is the ``buf_4`` of
+the port constraints.
 
-+--------------------------------+-------------+------------+------------+
-| Stage                          | Delay (ns)  | Slew (ns)  | Load (pF)  |
-+================================+=============+============+============+
-| pin driver, to both roots      |       0.287 |      0.371 |      0.084 |
-+--------------------------------+-------------+------------+------------+
-| root (``clkinv_16``)           |       0.480 |      0.400 |      0.359 |
-+--------------------------------+-------------+------------+------------+
-| section (``clkinv_16``)        |       0.540 |      0.312 |      0.291 |
-+--------------------------------+-------------+------------+------------+
-| tap (``clkinv_8``)             |       0.452 |      0.324 |      0.171 |
-+--------------------------------+-------------+------------+------------+
-| branch (``clkinv_4``)          |       0.532 |      0.412 |      0.135 |
-+--------------------------------+-------------+------------+------------+
-| leaf (``sdlclkp_4``)           |       0.581 |      0.170 |      0.029 |
-+--------------------------------+-------------+------------+------------+
-| latest register                |       2.873 |            |            |
-+--------------------------------+-------------+------------+------------+
++--------------------------------+-----------------+------------+
+| Stage                          | Arrival (ns)    | Slew (ns)  |
++================================+=================+============+
+| pin driver, to both roots      |           0.287 |      0.372 |
++--------------------------------+-----------------+------------+
+| root (``clkinv_16``)           |           0.558 |      0.338 |
++--------------------------------+-----------------+------------+
+| feed (``clkbuf_16``)           |           1.224 |      0.365 |
++--------------------------------+-----------------+------------+
+| section (``clkinv_16``)        |           1.885 |      0.320 |
++--------------------------------+-----------------+------------+
+| tap (``clkinv_16``)            |           2.176 |      0.355 |
++--------------------------------+-----------------+------------+
+| branch (``clkinv_16``)         |           2.686 |      0.184 |
++--------------------------------+-----------------+------------+
+| leaf (``sdlclkp_4``)           |           3.178 |      0.175 |
++--------------------------------+-----------------+------------+
 
-The latest register leaves 0.63 ns of the 3.5 ns limit. The worst clock slew
-(0.494 ns at ss) is at the input of the farthest west section driver, at the
-end of its root's feed wire, and leaves the least margin of any figure.
+The latest register leaves 0.32 ns of the 3.5 ns limit. The latest sinks
+are registers of bank 2 behind cells at full strength and full load, and
+the earliest are gated and free registers of the response builder and the
+egress FIFO near the pin, whose cells the slew bounds keep from being made
+weaker. About 950 sinks arrive within 0.1 ns of the latest, so no single
+cell moves the skew (run record r11).
 
 The link and APB trees are local to their regions, are built by the tree
 builder from their pins and follow the same trunk rule.

@@ -59,6 +59,8 @@ the stage that gives the figure. Each run has a record in this folder.
 +-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
 | r11 | A7, split on latest path      | tree        | -        | -        | -        | -        | -   | -                      |
 +-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r12 | release 1.1 build, 1569bed    | sign-off    | +0.133   | 0        | +0.081   | 2,111    | 0   | 61,769 cells, 48.9%    |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
 
 Synthesis slack is timed with ideal clocks and with high-fanout nets still
 unbuffered, so it is far more pessimistic than a layout figure. The global

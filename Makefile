@@ -158,10 +158,13 @@ ci: bench mutants synth place ci-checks check-floorplan equiv early
 # A release run adds SIGNOFF_FLAGS=--record, which writes runs/signoff.csv
 SIGNOFF_FLAGS :=
 
+# The sign-off command has a line of its own, without $(MAKE), so that a
+# dry run (make -n) prints it instead of running it.
 signoff: $(ECO_GDS)
-	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(CHECKS)/$(TOP); status=$$?; \
+	@mkdir -p $(CHECKS)
+	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(CHECKS)/$(TOP); echo $$? > $(CHECKS)/$(TOP).status
 	$(MAKE) -k equiv-final handoff handoff-check check-floorplan own-checks sim-checks four-state-netlist SIM_PLACE_DEF=$(BUILD)/7_eco.def; checks=$$?; \
-	test $$status -eq 0 -a $$checks -eq 0
+	status=$$(cat $(CHECKS)/$(TOP).status); test "$$status" = 0 -a $$checks -eq 0
 
 clean:
 	rm -rf $(BUILD) $(CHECKS)

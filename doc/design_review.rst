@@ -371,19 +371,22 @@ traces the enable and test enable of each copy to those of its gate and its
 clock up the tree to ``core_clk``. It passed on the 1,497 copies of r09 and
 failed on a copy moved to another gate's enable (C7).
 
-``make clock-review`` measures the rest on a routed layout. The figures
-below are from r09, and the integration notes give them per corner. The 76
+``make clock-review`` measures the rest on a routed layout, and it runs in
+every ``make signoff``. The figures below are from the release layout of
+r12, and the integration notes give the figures of r09 per corner. The 76
 gates became 1,573 gate cells, with the enables on nets of at most 16 loads.
-Every gating check passes in both modes (worst setup 1.557 ns at ss, worst
-hold 0.360 ns at ff), and no register behind a gate is unclocked in shift
-mode (C8). The port registers of each clock stay within 0.184 ns (core),
-0.062 ns (link) and 0.006 ns (APB) of their mean at ss, against 0.3 ns (C12).
-Latency to that mean and its spread are given for each clock and corner,
-while the timing views are still written with the port's driving cell
-(C13 in part). The clock network takes 24.70 mW of the 152.5 mW at tt, 62% of
-the 40 mW cell allowance, and the IR drop stays within its share (C14). The
-bits of each Gray pointer are clocked within 0.029 ns of each other, and the
-worst crossing with that spread is 1.036 ns against the 12.5 ns bound (C16).
+Every gating check passes in both modes (worst setup 2.256 ns at ss, worst
+hold 0.356 ns at ff), and none of the 6,364 registers behind a gate is
+unclocked in shift mode (C8). The port registers of each clock stay within
+0.158 ns (core), 0.029 ns (link) and 0.006 ns (APB) of their mean at ss,
+against 0.3 ns (C12). Latency to that mean is 2.923 ns for the core clock at
+ss, 1.676 ns at tt and 1.141 ns at ff, with the pin transitions and the 50%
+duty cycle of the constraints, while the timing views are still written
+with the port's driving cell (C13 in part). The clock network takes
+26.35 mW at tt, 66% of the 40 mW cell allowance, and the IR drop stays within
+its share (C14). The bits of each Gray pointer are clocked within 0.009 ns of
+each other, and the worst crossing with that spread is 1.029 ns against the
+12.5 ns bound (C16). The gate-copy check passed on the 1,497 copies of r12.
 
 5. Six-level clock-tree review
 ==============================

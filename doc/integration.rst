@@ -262,12 +262,36 @@ synchronizers are bypassed and each reset pin drives its flops directly.
 5.1 Clock review figures
 ------------------------
 
-The figures of sections 5.2 to 5.6 come from the routed layout of the release
-run r09 and its extracted parasitics at each corner. ``make clock-review``
-measures them with the sign-off constraints of both modes, and writes one
-report per corner (``clock_review_<corner>.txt``), so that each release
-rebuilds them from its own layout. The clock power is read from the sign-off
-power report of r09. Every figure meets its limit.
+``make clock-review`` measures the figures of this section with the sign-off
+constraints of both modes on the routed layout and its extracted parasitics
+at each corner, and writes one report per corner
+(``clock_review_<corner>.txt``), so that each release rebuilds them from its
+own layout. It runs in every ``make signoff``. On the release layout of r12
+every item passed at every corner in both modes, with the worst figures
+below. The tables of sections 5.2 to 5.6 give the figures of release 1.0's
+run r09 per corner, which the figures of r12 follow closely.
+
++--------------------------------------------+----------------------------+-------------------+
+| Item                                       | r12, worst                 | Limit             |
++============================================+============================+===================+
+| gating setup and hold at the ``GATE`` pins | +2.256 ns (ss), +0.356 ns  | 0 ns              |
+|                                            | (ff), none below zero      |                   |
++--------------------------------------------+----------------------------+-------------------+
+| enable and test enable fanout              | 16 and 15                  | 16                |
++--------------------------------------------+----------------------------+-------------------+
+| registers behind gates unclocked in shift  | 0 of 6,364                 | none              |
++--------------------------------------------+----------------------------+-------------------+
+| core port-register deviation from the mean | 0.158 ns (ss)              | 0.3 ns            |
++--------------------------------------------+----------------------------+-------------------+
+| core latency to the port-register mean     | 2.923 ns (ss), 1.676 ns    | none              |
+|                                            | (tt), 1.141 ns (ff)        |                   |
++--------------------------------------------+----------------------------+-------------------+
+| clock network power at tt                  | 26.35 mW in 2,597 cells,   | none              |
+|                                            | 66% of the 40 mW estimate  |                   |
++--------------------------------------------+----------------------------+-------------------+
+| Gray pointer crossing with clock spread    | 1.029 ns (egress write     | 12.5 ns           |
+|                                            | pointer, ss)               |                   |
++--------------------------------------------+----------------------------+-------------------+
 
 5.2 Clock gates
 ---------------

@@ -35,6 +35,17 @@ are redone when the content of their inputs changes, so only the ECO round
 and every step after it ran again, and the layout up to the routed database
 is that of r12. The rerouted net came back 7 um long.
 
+The sign-off command of r13 stopped at once with "another run is using
+build/signoff/irx". A dry run (``make -n signoff``) on the same checkout had
+started a real sign-off run, because make runs every recipe line that holds
+``$(MAKE)`` even under ``-n``, and the command shared its line with the
+sub-make of the checks (fixed in commit 232741c). That stray run was stopped,
+and the sign-off command was then run by hand on the final layout of r13
+with the options of the recipe (``signoff run signoff/irx.toml --record -j 8
+--out build/signoff/irx``). The checks that follow the sign-off command in
+the recipe ran on the same layout, while the command had not yet written its
+power report.
+
 2. Changes since r09
 ====================
 

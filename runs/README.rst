@@ -61,6 +61,8 @@ the stage that gives the figure. Each run has a record in this folder.
 +-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
 | r12 | release 1.1 build, 1569bed    | sign-off    | +0.133   | 0        | +0.081   | 2,111    | 0   | 61,769 cells, 48.9%    |
 +-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r13 | release 1.1, commit 1de42a6   | sign-off    | +0.133   | 0        | +0.081   | 2,111    | 0   | 61,769 cells, 48.9%    |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
 
 Synthesis slack is timed with ideal clocks and with high-fanout nets still
 unbuffered, so it is far more pessimistic than a layout figure. The global
@@ -74,6 +76,7 @@ the WNS of r08 and r11 comes from the own clock report on the final stage,
 before the ECO round. The overflow of r10 is taken from global routing on
 the clock-tree database with the routing stage's settings, which gave 2,433
 tracks for r09.
-``signoff.csv`` holds the main figures of the release run r09, written by
-the sign-off command under ``make signoff SIGNOFF_FLAGS=--record``, against
-which every later whole run is compared.
+``signoff.csv`` holds the main figures of the release run r13, written by
+the sign-off command under ``SIGNOFF_FLAGS=--record``, against which every
+later whole run is compared. r13 reran only the ECO round and the steps
+after it on the layout of r12, so its overflow is that of r12.

@@ -46,6 +46,19 @@ with the options of the recipe (``signoff run signoff/irx.toml --record -j 8
 the recipe ran on the same layout, while the command had not yet written its
 power report.
 
+The sign-off command of r13 gave the lines below. The own checks on its
+layout gave the clock, trunk and transition figures of r12 (core-clock skew
+0.629 ns at ss, 21 wires off the trunk rule, the transition report clean),
+and every other own check, the hand-off checks and the equivalence of the
+final netlist passed.
+
+::
+
+   PASS  electrical   19 of 19 items passed, 1184 s
+   PASS  slack        45 of 45 items passed, 1197 s
+   PASS  drc          3 of 3 items passed, 4391 s
+   SIGNOFF PASS irx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
 2. Changes since r09
 ====================
 

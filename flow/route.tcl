@@ -70,29 +70,24 @@ save_stage 5_1_grt
 # ----------------------------------------------------------------------------
 # Clock trunks
 # ----------------------------------------------------------------------------
-# The trunks are routed first and alone, every other net set aside. The
-# router's way into a pin may leave the cell on met1 or met2 and climb
-# outside it, so each cell where it did gets a ring of obstructions on those
-# layers and the trunks are routed again.
+# The router's own way into a pin may leave the cell on met1 or met2 and
+# climb outside it, so every trunk pin gets a drawn via stack inside its
+# cell with a met3 landing, and the router starts from the landings.
+lassign [draw_trunk_access $trunk_nets $trunk_landing_length] stacks missed
+puts "Trunk pins with drawn stacks: [tcl::mathop::+ {*}[lmap entries [dict values $stacks] {llength $entries}]], without: [llength $missed] $missed"
+
+# The trunks are routed first and alone, every other net set aside. A
+# second route of the trunks would rip up the joined stacks, so the pin
+# accesses that still leave their cells are only counted.
 set aside [set_aside_all_but $trunk_nets]
+set access [open_trunk_access $trunk_nets $stacks]
 detailed_route -output_drc [file join $reports_dir trunk_drc.rpt] -verbose 1 {*}$trunk_route_options
-set fenced {}
-for {set round 0} {$round <= $trunk_access_rounds} {incr round} {
-  set faults {}
-  foreach net $trunk_nets {
-    lappend faults {*}[access_faults $net $trunk_layers]
-  }
-  puts "Trunk pin accesses outside the cells, round $round: [llength $faults]"
-  if {![llength $faults] || $round == $trunk_access_rounds} {
-    break
-  }
-  set fenced [lsort -unique [concat $fenced [lsearch -all -inline -not -exact $faults ""]]]
-  set fence [access_fence $fenced $trunk_nets $trunk_access_layers $trunk_fence_ring]
-  detailed_route -output_drc [file join $reports_dir trunk_drc.rpt] -verbose 1 {*}$trunk_route_options
-  foreach obstruction $fence {
-    odb::dbObstruction_destroy $obstruction
-  }
+close_trunk_access $access $stacks
+set faults {}
+foreach net $trunk_nets {
+  lappend faults {*}[access_faults $net $trunk_layers]
 }
+puts "Trunk pin accesses outside the cells: [llength $faults]"
 
 # Pieces at the default width are widened to the rule, and left narrow
 # where the wider piece would break a spacing rule

@@ -312,11 +312,10 @@ set route_adjustments      {
   met4 0.10
   met5 0.10
 }
-# Clock trunks: routed first, their pin access held inside the cells
+# Clock trunks: routed first from via stacks drawn inside the cells to
+# met3 landings of this length
 set trunk_layers           {met3 met4}
-set trunk_access_layers    {met1 met2}
-set trunk_fence_ring       1.5
-set trunk_access_rounds    1
+set trunk_landing_length   1.0
 set trunk_widen_passes     3
 set antenna_margin         30
 set antenna_diode          sky130_fd_sc_hd__diode_2

@@ -305,47 +305,14 @@ proc access_faults {net layers} {
   return $faults
 }
 
-# Obstructions on the access layers in a ring round each listed cell, with
-# the outlines of all trunk cells left open, so that the router climbs to
-# the trunk layers inside the cell. A ring closed over neighbouring trunk
-# cells walls in their pins where clock buffers stand side by side.
-proc access_fence {cells trunks layers ring} {
-  set dbu [[block] getDbUnitsPerMicron]
-  set width [expr {round($ring * $dbu)}]
-  set open {}
-  foreach net $trunks {
-    foreach iterm [$net getITerms] {
-      set box [[$iterm getInst] getBBox]
-      lappend open [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  set rings {}
-  foreach cell $cells {
-    set box [$cell getBBox]
-    lappend rings [odb::newSetFromRect [expr {[$box xMin] - $width}] [expr {[$box yMin] - $width}] \
-      [expr {[$box xMax] + $width}] [expr {[$box yMax] + $width}]]
-  }
-  set fence {}
-  if {![llength $rings]} {
-    return $fence
-  }
-  set region [odb::subtractSet [odb::orSets $rings] [odb::orSets $open]]
-  foreach name $layers {
-    set layer [[ord::get_db_tech] findLayer $name]
-    foreach rect [odb::getRectangles $region] {
-      lappend fence [odb::dbObstruction_create [block] $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-    }
-  }
-  return $fence
-}
-
 # ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------
 # Nets are set aside from the router by marking them special. A held trunk
 # keeps its wire and gets a copy as special wire, which the router routes
-# round. The copy on the trunk layers is wider by the rule's extra spacing,
-# so that other nets keep the double spacing.
+# round. The copy of its wire and patches on the trunk layers is wider by
+# the rule's extra spacing, so that other nets keep the double spacing from
+# the landings too.
 proc set_aside_all_but {kept} {
   set keep [dict create]
   foreach net $kept {
@@ -367,6 +334,14 @@ proc bring_back {nets} {
   }
 }
 
+proc extra_spacing {layer rule} {
+  set spacing [$layer getSpacing]
+  if {$spacing <= 0} {
+    set spacing [expr {[$rule getSpacing] / 2}]
+  }
+  expr {[$rule getSpacing] - $spacing}
+}
+
 proc hold_trunks {trunks layers} {
   foreach net $trunks {
     set swire [odb::dbSWire_create $net ROUTED]
@@ -379,11 +354,7 @@ proc hold_trunks {trunks layers} {
           } else {
             set half [expr {[$rule getWidth] / 2}]
             if {[$layer getName] in $layers} {
-              set spacing [$layer getSpacing]
-              if {$spacing <= 0} {
-                set spacing [expr {[$rule getSpacing] / 2}]
-              }
-              incr half [expr {[$rule getSpacing] - $spacing}]
+              incr half [extra_spacing $layer $rule]
             }
           }
           odb::dbSBox_create $swire $layer [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
@@ -395,8 +366,13 @@ proc hold_trunks {trunks layers} {
         }
         rect {
           lassign $shape kind layer x y dx1 dy1 dx2 dy2
-          odb::dbSBox_create $swire $layer [expr {$x + $dx1}] [expr {$y + $dy1}] \
-            [expr {$x + $dx2}] [expr {$y + $dy2}] NONE
+          set grow 0
+          set ndr [$net getNonDefaultRule]
+          if {$ndr ne "NULL" && [$layer getName] in $layers} {
+            set grow [extra_spacing $layer [$ndr getLayerRule $layer]]
+          }
+          odb::dbSBox_create $swire $layer [expr {$x + $dx1 - $grow}] [expr {$y + $dy1 - $grow}] \
+            [expr {$x + $dx2 + $grow}] [expr {$y + $dy2 + $grow}] NONE
         }
       }
     }
@@ -411,4 +387,473 @@ proc release_trunks {trunks} {
     }
     $net clearSpecial
   }
+}
+
+# ----------------------------------------------------------------------------
+# Drawn pin access
+# ----------------------------------------------------------------------------
+# Every pin of a trunk net gets a via stack from the pin to met3 inside its
+# cell, and a met3 landing at the trunk width, before the trunks are routed,
+# so that the router starts from met3 and never leaves the cell below it.
+proc chip_rect {inst box} {
+  set cell [$inst getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x1 [$box xMin]
+  set y1 [$box yMin]
+  set x2 [$box xMax]
+  set y2 [$box yMax]
+  if {[$inst getOrient] in {MY R180}} {
+    lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+  }
+  if {[$inst getOrient] in {MX R180}} {
+    lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+  }
+  list [expr {[$cell xMin] + $x1}] [expr {[$cell yMin] + $y1}] [expr {[$cell xMin] + $x2}] [expr {[$cell yMin] + $y2}]
+}
+
+proc via_rect {via layer x y} {
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getName] eq $layer} {
+      return [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+  }
+  return {}
+}
+
+proc bounding_rect {rects} {
+  set x1 [tcl::mathfunc::min {*}[lmap rect $rects {lindex $rect 0}]]
+  set y1 [tcl::mathfunc::min {*}[lmap rect $rects {lindex $rect 1}]]
+  set x2 [tcl::mathfunc::max {*}[lmap rect $rects {lindex $rect 2}]]
+  set y2 [tcl::mathfunc::max {*}[lmap rect $rects {lindex $rect 3}]]
+  list $x1 $y1 $x2 $y2
+}
+
+# Gap between two rectangles, 0 where they touch or overlap
+proc rect_gap {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  set dx [expr {max(0, max($bx1 - $ax2, $ax1 - $bx2))}]
+  set dy [expr {max(0, max($by1 - $ay2, $ay1 - $by2))}]
+  expr {hypot($dx, $dy)}
+}
+
+# Shapes by layer in buckets of about a row, for the spacing checks
+proc bucket_keys {rect size} {
+  lassign $rect x1 y1 x2 y2
+  set keys {}
+  for {set i [expr {$x1 / $size - 1}]} {$i <= $x2 / $size + 1} {incr i} {
+    for {set j [expr {$y1 / $size - 1}]} {$j <= $y2 / $size + 1} {incr j} {
+      lappend keys $i,$j
+    }
+  }
+  return $keys
+}
+
+proc add_shape {store layer rect owner} {
+  upvar $store shapes
+  lassign $rect x1 y1 x2 y2
+  for {set i [expr {$x1 / $shapes(size)}]} {$i <= $x2 / $shapes(size)} {incr i} {
+    for {set j [expr {$y1 / $shapes(size)}]} {$j <= $y2 / $shapes(size)} {incr j} {
+      lappend shapes($layer,$i,$j) [list $rect $owner]
+    }
+  }
+}
+
+proc nearest_gap {store layer rect owner} {
+  upvar $store shapes
+  set gap 1e9
+  foreach key [bucket_keys $rect $shapes(size)] {
+    if {![info exists shapes($layer,$key)]} {
+      continue
+    }
+    foreach shape $shapes($layer,$key) {
+      lassign $shape other other_owner
+      if {$other_owner ne $owner} {
+        set gap [expr {min($gap, [rect_gap $rect $other])}]
+      }
+    }
+  }
+  return $gap
+}
+
+# Supply shapes on the stack layers, vias of the grid included
+proc supply_shapes {store layers} {
+  upvar $store shapes
+  foreach net [[block] getNets] {
+    if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          lassign [$sbox getViaXY] x y
+          foreach box [$via getBoxes] {
+            set name [[$box getTechLayer] getName]
+            if {$name in $layers} {
+              add_shape shapes $name [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]] supply
+            }
+          }
+        } elseif {[[$sbox getTechLayer] getName] in $layers} {
+          add_shape shapes [[$sbox getTechLayer] getName] [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] supply
+        }
+      }
+    }
+  }
+}
+
+proc covered {region x1 y1 x2 y2} {
+  expr {![llength [odb::getRectangles [odb::subtractSet [odb::newSetFromRect $x1 $y1 $x2 $y2] $region]]]}
+}
+
+# The stack of one pin: the best place on the pin, scored by the met2 jog
+# between pin and met3 track and by the room left round the landing
+proc pin_stack {iterm store vias ndr tracks_x tracks_y landing} {
+  upvar $store shapes
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set tech [ord::get_db_tech]
+  set owner [$iterm getId]
+  set met3 [$tech findLayer met3]
+  set half_width [expr {[[$ndr getLayerRule $met3] getWidth] / 2}]
+  set wide_spacing [[$ndr getLayerRule $met3] getSpacing]
+  # Room for a trunk wire at the rule on the next track
+  set clear_room [expr {$wide_spacing + [lindex [$met3 getPitch] 0]}]
+
+  # Pin, and the other shapes of the cell on met1 and met2
+  set pin {}
+  set blockers {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set name [[$box getTechLayer] getName]
+        if {$mterm eq [$iterm getMTerm]} {
+          lappend pin [list $name [chip_rect $inst $box]]
+        } elseif {$name in {met1 met2}} {
+          lappend blockers [list $name [chip_rect $inst $box]]
+        }
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in {met1 met2}} {
+      lappend blockers [list [[$box getTechLayer] getName] [chip_rect $inst $box]]
+    }
+  }
+  set layer [lindex $pin 0 0]
+  if {![dict exists $vias $layer] || $layer eq "met2"} {
+    return {}
+  }
+  set first [dict get $vias $layer]
+  foreach box [$first getBoxes] {
+    if {[[$box getTechLayer] getType] eq "CUT"} {
+      set cut_half [$box xMax]
+    }
+  }
+  # Both lower layers have a least spacing of 0.14 um
+  set spacing [[$tech findLayer met1] getWidth]
+
+  set cell [$inst getBBox]
+  set best {}
+  set best_score 1e9
+  set xs {}
+  foreach x $tracks_x {
+    if {$x > [$cell xMin] && $x < [$cell xMax]} {
+      lappend xs $x
+    }
+  }
+  set ys {}
+  set pin_sets {}
+  foreach entry $pin {
+    lassign [lindex $entry 1] x1 y1 x2 y2
+    lappend xs [expr {(($x1 + $x2) / 2) / 5 * 5}] [expr {$x1 + $cut_half}] [expr {$x2 - $cut_half}]
+    lappend ys [expr {(($y1 + $y2) / 2) / 5 * 5}] [expr {$y1 + $cut_half}] [expr {$y2 - $cut_half}]
+    lappend pin_sets [odb::newSetFromRect $x1 $y1 $x2 $y2]
+  }
+  set pin_set [odb::orSets $pin_sets]
+  foreach y_track $tracks_y {
+    if {$y_track - $half_width < [$cell yMin] || $y_track + $half_width > [$cell yMax]} {
+      continue
+    }
+    foreach x [lsort -integer -unique $xs] {
+      # Cut inside the pin, as near the track as it goes
+      set y_access ""
+      foreach y [concat [list $y_track] $ys] {
+        if {($y_access eq "" || abs($y - $y_track) < abs($y_access - $y_track)) &&
+            [covered $pin_set [expr {$x - $cut_half}] [expr {$y - $cut_half}] [expr {$x + $cut_half}] [expr {$y + $cut_half}]]} {
+          set y_access $y
+        }
+      }
+      if {$y_access eq ""} {
+        continue
+      }
+      set met1 [via_rect [dict get $vias met1] met1 $x $y_access]
+      if {$layer eq "li1"} {
+        set met1 [bounding_rect [list $met1 [via_rect $first met1 $x $y_access]]]
+      }
+      set met2 [bounding_rect [list [via_rect [dict get $vias met1] met2 $x $y_access] \
+        [via_rect [dict get $vias met2] met2 $x $y_track]]]
+      set land [list [expr {$x - $landing}] [expr {$y_track - $half_width}] [expr {$x + $landing}] [expr {$y_track + $half_width}]]
+      set clear 1
+      foreach entry $blockers {
+        lassign $entry name rect
+        if {[rect_gap [set $name] $rect] < $spacing} {
+          set clear 0
+        }
+      }
+      if {!$clear || [nearest_gap shapes met1 $met1 $owner] < $spacing || [nearest_gap shapes met2 $met2 $owner] < $spacing} {
+        continue
+      }
+      set room [nearest_gap shapes met3 $land $owner]
+      if {$room < $wide_spacing / 2} {
+        continue
+      }
+      set score [expr {abs($y_access - $y_track) + ($room < $wide_spacing ? 2000 : 0) + ($room < $clear_room ? 1000 : 0) +
+        abs($x - ([$cell xMin] + [$cell xMax]) / 2) / 100.0}]
+      if {$score < $best_score} {
+        set best_score $score
+        set best [list $x $y_access $y_track $met1 $met2 $land]
+      }
+    }
+  }
+  if {![llength $best]} {
+    return {}
+  }
+  lassign $best x y_access y_track met1 met2 land
+  add_shape shapes met1 $met1 $owner
+  add_shape shapes met2 $met2 $owner
+  add_shape shapes met3 $land $owner
+
+  # Stack as wire shapes of the net
+  set stack {}
+  if {$layer eq "li1"} {
+    lappend stack [list via $first $::odb::dbWireDecoder_TECH_VIA $x $y_access [$tech findLayer li1] [$tech findLayer met1]]
+  }
+  lappend stack [list via [dict get $vias met1] $::odb::dbWireDecoder_TECH_VIA $x $y_access [$tech findLayer met1] [$tech findLayer met2]]
+  # A jog on met2 gets a patch as wide as the via pads, which leaves no notch
+  if {$y_access != $y_track} {
+    lassign $met2 x1 y1 x2 y2
+    lappend stack [list segment [$tech findLayer met2] "" $x $y_access $x $y_track]
+    lappend stack [list rect [$tech findLayer met2] $x $y_track [expr {$x1 - $x}] [expr {$y1 - $y_track}] \
+      [expr {$x2 - $x}] [expr {$y2 - $y_track}]]
+  }
+  lappend stack [list via [dict get $vias met2] $::odb::dbWireDecoder_TECH_VIA $x $y_track [$tech findLayer met2] $met3]
+
+  lassign $land x1 y1 x2 y2
+  lappend stack [list rect $met3 $x $y_track [expr {$x1 - $x}] [expr {$y1 - $y_track}] [expr {$x2 - $x}] [expr {$y2 - $y_track}]]
+  return [list $land $stack [list $x $y_track]]
+}
+
+# Stacks of every pin of the trunks: for each net a list of pin, landing
+# and wire shapes, and the pins that got none
+proc draw_trunk_access {trunks landing_length} {
+  set tech [ord::get_db_tech]
+  set dbu [[block] getDbUnitsPerMicron]
+  set vias [dict create li1 [$tech findVia L1M1_PR] met1 [$tech findVia M1M2_PR] met2 [$tech findVia M2M3_PR]]
+  set tracks_x [[[block] findTrackGrid [$tech findLayer met2]] getGridX]
+  set tracks_y [[[block] findTrackGrid [$tech findLayer met3]] getGridY]
+  set landing [expr {round($landing_length * $dbu / 2)}]
+  array set shapes [list size [expr {round(5 * $dbu)}]]
+  supply_shapes shapes {met2 met3}
+  set stacks [dict create]
+  set missed {}
+  foreach net $trunks {
+    foreach iterm [$net getITerms] {
+      set stack [pin_stack $iterm shapes $vias [$net getNonDefaultRule] $tracks_x $tracks_y $landing]
+      if {[llength $stack]} {
+        dict lappend stacks [$net getName] [list $iterm {*}$stack]
+      } else {
+        lappend missed "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return [list $stacks $missed]
+}
+
+# The router takes a net's own special wire for an obstruction and rips up
+# a wire that leaves pins open, so while the trunks are routed each landing
+# stands in for its pin as a terminal of the net on met3. Trunk cells and
+# nets are held from edits, and the hold is lifted for that time.
+proc open_trunk_access {trunks stacks} {
+  set met3 [[ord::get_db_tech] findLayer met3]
+  set terminals {}
+  set held [dict create]
+  foreach net $trunks {
+    if {![dict exists $stacks [$net getName]]} {
+      continue
+    }
+    dict set held $net [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach entry [dict get $stacks [$net getName]] {
+      lassign $entry iterm landing
+      set inst [$iterm getInst]
+      if {![dict exists $held $inst]} {
+        dict set held $inst [$inst isDoNotTouch]
+      }
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      set bterm [odb::dbBTerm_create $net "trunk_access_[$iterm getId]"]
+      $bterm setIoType INPUT
+      $bterm setSigType CLOCK
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $met3 {*}$landing
+      $bpin setPlacementStatus PLACED
+      lappend terminals [list $iterm $net $bterm]
+    }
+  }
+  dict for {object flag} $held {
+    $object setDoNotTouch $flag
+  }
+  return [list $terminals $held]
+}
+
+# Pins back on their nets, and each stack joined to the routed wire
+proc close_trunk_access {access stacks} {
+  lassign $access terminals held
+  foreach object [dict keys $held] {
+    $object setDoNotTouch 0
+  }
+  foreach entry $terminals {
+    lassign $entry iterm net bterm
+    odb::dbBTerm_destroy $bterm
+    $iterm connect $net
+  }
+  dict for {object flag} $held {
+    $object setDoNotTouch $flag
+  }
+  dict for {name entries} $stacks {
+    set net [[block] findNet $name]
+    if {[$net getWire] eq "NULL"} {
+      odb::dbWire_create $net
+    }
+    set shapes [wire_shapes $net]
+    foreach entry $entries {
+      lassign $entry iterm landing stack centre
+      lappend shapes {*}$stack
+      set shapes [join_landing $shapes $landing $centre [$net getNonDefaultRule]]
+    }
+    write_wire_shapes $net $shapes
+  }
+}
+
+# The landing is a patch round its via, and the router's wire meets it at
+# vias or segment ends. The via and every such point are joined along the
+# landing's centre line, and routed pieces on the line are cut at those
+# points, so that each piece meets the next at a shared point. Routed
+# pieces that ended on the landing beyond the last point are dropped, since
+# they would now end in the open.
+proc join_landing {shapes landing centre ndr} {
+  lassign $landing lx1 ly1 lx2 ly2
+  lassign $centre x_via y
+  set met3 [[ord::get_db_tech] findLayer met3]
+  set rule [$ndr getLayerRule $met3]
+
+  set kept {}
+  set along {}
+  set points [list $x_via]
+  set cuts {}
+  foreach shape $shapes {
+    lassign $shape kind layer shape_rule sx1 sy1 sx2 sy2
+    if {$kind eq "segment" && $layer eq $met3 && $sy1 == $y && $sy2 == $y &&
+        max($sx1, $sx2) >= $lx1 && min($sx1, $sx2) <= $lx2} {
+      lappend along [list [expr {min($sx1, $sx2)}] [expr {max($sx1, $sx2)}] $shape_rule]
+      foreach px [list $sx1 $sx2] {
+        if {$px < $lx1 || $px > $lx2} {
+          lappend points $px
+        } else {
+          lappend cuts $px
+        }
+      }
+      continue
+    }
+    if {$kind eq "segment" && $layer eq $met3 && $sx1 == $sx2 && $sx1 >= $lx1 && $sx1 <= $lx2} {
+      set low_y [expr {min($sy1, $sy2)}]
+      set high_y [expr {max($sy1, $sy2)}]
+      if {$low_y < $y && $high_y > $y} {
+        lappend kept [list segment $met3 $shape_rule $sx1 $low_y $sx1 $y] [list segment $met3 $shape_rule $sx1 $y $sx1 $high_y]
+        lappend points $sx1
+        continue
+      }
+      foreach py [list $sy1 $sy2] {
+        if {$py >= $ly1 && $py <= $ly2} {
+          if {$py != $y} {
+            lappend kept [list segment $met3 $rule $sx1 $py $sx1 $y]
+          }
+          lappend points $sx1
+        }
+      }
+    }
+    if {$kind eq "via"} {
+      lassign $shape kind via opcode vx vy bottom top
+      if {$met3 in [list $bottom $top] && $vx >= $lx1 && $vx <= $lx2 && $vy >= $ly1 && $vy <= $ly2} {
+        if {$vy != $y} {
+          lappend kept [list segment $met3 $rule $vx $vy $vx $y]
+        }
+        lappend points $vx
+      }
+    }
+    lappend kept $shape
+  }
+
+  # Routed wire on the next track over the landing is joined to it by a
+  # patch from the landing's via, or the gap between them would be too
+  # narrow once widened
+  set pitch [lindex [$met3 getPitch] 0]
+  set reach [expr {[$rule getWidth] / 2}]
+  foreach shape $shapes {
+    lassign $shape kind layer shape_rule sx1 sy1 sx2 sy2
+    if {$kind eq "segment" && $layer eq $met3 && $sy1 == $sy2 && abs($sy1 - $y) == $pitch} {
+      set px1 [expr {max($lx1, min($sx1, $sx2) - $reach)}]
+      set px2 [expr {min($lx2, max($sx1, $sx2) + $reach)}]
+      set py $sy1
+    } elseif {$kind eq "segment" && $layer eq $met3 && $sx1 == $sx2 && $sx1 >= $lx1 && $sx1 <= $lx2 &&
+              min($sy1, $sy2) <= $y && max($sy1, $sy2) >= $y && abs($sy2 - $sy1) == $pitch} {
+      set px1 [expr {$sx1 - $reach}]
+      set px2 [expr {$sx1 + $reach}]
+      set py [expr {$sy1 == $y ? $sy2 : $sy1}]
+    } elseif {$kind eq "via"} {
+      lassign $shape kind via opcode vx vy bottom top
+      if {$met3 ni [list $bottom $top] || abs($vy - $y) != $pitch} {
+        continue
+      }
+      set px1 [expr {max($lx1, $vx - $reach)}]
+      set px2 [expr {min($lx2, $vx + $reach)}]
+      set py $vy
+    } else {
+      continue
+    }
+    if {$px2 > $px1} {
+      lappend kept [list rect $met3 $x_via $y [expr {min($px1, $x_via) - $x_via}] [expr {min($y, $py) - $y}] \
+        [expr {max($px2, $x_via) - $x_via}] [expr {max($y, $py) - $y}]]
+    }
+  }
+
+  # Pieces between neighbouring points, inside the landing or along the
+  # routed pieces
+  set low [tcl::mathfunc::min {*}$points]
+  set high [tcl::mathfunc::max {*}$points]
+  set cuts [lsort -integer -unique [concat $points [lmap px $cuts {expr {$px > $low && $px < $high ? $px : [continue]}}]]]
+  foreach start [lrange $cuts 0 end-1] end [lrange $cuts 1 end] {
+    set middle [expr {($start + $end) / 2.0}]
+    set covered [expr {$middle > $lx1 && $middle < $lx2}]
+    set piece_rule [expr {$covered ? $rule : ""}]
+    foreach piece $along {
+      lassign $piece px1 px2 prule
+      if {$middle > $px1 && $middle < $px2} {
+        if {!$covered || ($prule ne "" && $prule ne "NULL")} {
+          set piece_rule $prule
+        }
+        set covered 1
+      }
+    }
+    if {$covered} {
+      lappend kept [list segment $met3 $piece_rule $start $y $end $y]
+    }
+  }
+  return $kept
 }

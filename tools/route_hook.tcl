@@ -11,3 +11,8 @@ puts "Trunk nets held to met3 and met4: [llength $::trunk_nets]"
 # Antennas on the trunks are cured by metal bridges alone, since a diode
 # would join the net
 lappend ::trunk_route_options -bridge_antennas
+
+# Repair goes on to every endpoint it can still close. By default it stops
+# at a worst endpoint it cannot mend, such as a shift path timed at the
+# functional clock, and leaves the bank write-data paths at minimum sizes.
+set_opt_config -close_reachable 1

@@ -231,7 +231,7 @@ set clock_inverting_cells  4
 set clock_macro_gap        [expr {$macro_halo + 1.0}]
 # Free sites on each side of every cell of the clock trees
 set clock_cell_padding     2
-set clock_cell_name_pattern {^(clock_(root|feed|section|tap|branch|macro_branch|leaf|macro)_[0-9a-z_]+|clkbuf_[0-9]+_.*)$}
+set clock_cell_name_pattern {^(clock_(root|feed|section|tap|branch|macro_branch|leaf|macro|delay)_[0-9a-z_]+|clkbuf_[0-9]+_.*)$}
 
 # Load limits in pF on estimates. Trunk wire is 0.21 fF a micron as
 # extracted on the double rule, on routes about a quarter longer than the
@@ -285,6 +285,23 @@ set clock_sink_slew        0.20
 # for routing to move arrivals
 set clock_balance_guard    0.15
 set clock_balance_passes   6
+
+# Skew round of the ECO on the routed block. Early cells get a delay
+# buffer on their clock input, ordered by size; the kit's drc_exclude list
+# bars the single-drive s15 and s18 cells.
+set clock_skew_target      0.50
+set clock_delay_guard      0.05
+set clock_skew_passes      3
+# Signal wires this close to a new delay cell are routed again after it
+set clock_delay_clearance  0.5
+set clock_delay_cells      {
+  sky130_fd_sc_hd__clkdlybuf4s15_2
+  sky130_fd_sc_hd__clkdlybuf4s18_2
+  sky130_fd_sc_hd__clkdlybuf4s25_2
+  sky130_fd_sc_hd__clkdlybuf4s25_1
+  sky130_fd_sc_hd__clkdlybuf4s50_2
+  sky130_fd_sc_hd__clkdlybuf4s50_1
+}
 
 # Link and APB trees from the tree builder
 set clock_local_root_cell  sky130_fd_sc_hd__clkbuf_16

@@ -129,7 +129,7 @@ $(STAMPS)/finish.sha256: $(ROUTE_DB) FORCE
 	$(call stamp,$(ROUTE_DB) $(LATE_SETTINGS) flow/finish.tcl tools/route_check.tcl,$(PNR_VERSION) $(PNR))
 
 $(STAMPS)/eco.sha256: $(FINAL_DB) $(PARASITICS) FORCE
-	$(call stamp,$(FINAL_DB) $(LATE_SETTINGS) flow/eco.tcl flow/trunks.tcl,$(PNR_VERSION) $(PNR))
+	$(call stamp,$(FINAL_DB) $(LATE_SETTINGS) flow/eco.tcl flow/clock_skew.tcl flow/trunks.tcl,$(PNR_VERSION) $(PNR))
 
 $(CTS_DB): $(STAMPS)/cts.sha256
 	$(call run_stage,flow/cts.tcl,4_cts)

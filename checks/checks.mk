@@ -8,12 +8,12 @@ CORNERS      := ss tt ff
 CHECK_TOOL   = openroad -exit -no_init -no_splash -threads $(THREADS)
 
 .PHONY: own-checks trunk-report trunk-report-bad transition-report transition-report-bad \
-        clock-report clock-report-bad macro-supply-vias macro-supply-vias-bad \
+        clock-report clock-report-bad delay-cells delay-cells-bad macro-supply-vias macro-supply-vias-bad \
         aging-derate aging-derate-bad own-checks-bad
 
-own-checks: trunk-report transition-report clock-report macro-supply-vias aging-derate gate-copies clock-review
+own-checks: trunk-report transition-report clock-report delay-cells macro-supply-vias aging-derate gate-copies clock-review
 
-own-checks-bad: trunk-report-bad transition-report-bad clock-report-bad macro-supply-vias-bad aging-derate-bad gate-copies-bad clock-review-bad
+own-checks-bad: trunk-report-bad transition-report-bad clock-report-bad delay-cells-bad macro-supply-vias-bad aging-derate-bad gate-copies-bad clock-review-bad
 
 # Extracted parasitics of the final layout, one corner each
 $(BUILD)/parasitics/6_final_%.spef: $(FINAL_DB) checks/corner_session.tcl
@@ -103,6 +103,25 @@ clock-report-bad: $(ECO_GDS)
 	  $(CHECK_TOOL) checks/clock_report.tcl > $(CHECKS_BAD)/clock/check.log 2>&1; then \
 	  echo "clock-report-bad: the report passed a 0.05 ns clock slew limit"; exit 1; fi
 	$(call expect_failure,$(CHECKS_BAD)/clock/check.log,^clock_report ff: FAIL,clock-report-bad)
+
+# ----------------------------------------------------------------------------
+# Delay cells of the skew round and hold behind them, at each corner
+# ----------------------------------------------------------------------------
+delay-cells: $(ECO_GDS)
+	@mkdir -p $(REPORTS) $(LOGS)
+	@status=0; for corner in $(CORNERS); do \
+	  REPORT_CORNER=$$corner REPORT_DEF=$(CHECK_DEF) $(CHECK_TOOL) checks/delay_cells.tcl \
+	    > $(LOGS)/delay_cells_$$corner.log 2>&1 || status=1; \
+	  grep '^delay_cells\|^Hold on\|^No delay' $(LOGS)/delay_cells_$$corner.log || { echo "delay_cells $$corner: did not run"; status=1; }; \
+	done; exit $$status
+
+# A hold margin of 5 ns at the fast corner, which no path behind the cells has
+delay-cells-bad: $(ECO_GDS)
+	@rm -rf $(CHECKS_BAD)/delay && mkdir -p $(CHECKS_BAD)/delay
+	@if REPORT_CORNER=ff REPORT_DEF=$(CHECK_DEF) REPORT_HOLD_MARGIN=5.0 REPORT_FILE=$(CHECKS_BAD)/delay/report.txt \
+	  $(CHECK_TOOL) checks/delay_cells.tcl > $(CHECKS_BAD)/delay/check.log 2>&1; then \
+	  echo "delay-cells-bad: the report passed a hold margin of 5 ns"; exit 1; fi
+	$(call expect_failure,$(CHECKS_BAD)/delay/check.log,^delay_cells ff: FAIL,delay-cells-bad)
 
 # ----------------------------------------------------------------------------
 # Via4 on the macro supply pins

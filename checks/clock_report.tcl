@@ -2,7 +2,7 @@
 # clock_report.tcl  Clock latency, skew, slew and slack at one corner
 # ============================================================================
 
-# Sinks are the clock pins of edge-triggered registers and of the macros.
+# Sinks are the clock pins of edge-triggered registers and of the SRAMs.
 # Insertion delay is the latest arrival of the rising edge, derates
 # included, and skew the spread of those arrivals. Clock gates are stages of
 # the tree, not sinks.
@@ -28,10 +28,16 @@ line [format "%-9s %7s %10s %10s %9s %12s  %s" clock sinks min_ns max_ns skew_ns
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set sinks [all_registers -clock $name -rise_clock $name -edge_triggered -clock_pins]
-  foreach inst [get_cells -hierarchical -filter "is_macro == 1" *] {
-    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
-      if {[sta::is_clock $pin] && [lsearch -exact [get_property [get_clocks -of_objects $pin] name] $name] >= 0} {
-        lappend sinks $pin
+  # The timer has no clock query for a pin and no macro flag here, so the
+  # SRAMs are found by their masters; every SRAM is on the core clock
+  if {$name eq $core_clock_port} {
+    foreach master $sram_masters {
+      foreach inst [get_cells -hierarchical -filter "ref_name == $master" *] {
+        foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+          if {[sta::is_clock $pin]} {
+            lappend sinks $pin
+          }
+        }
       }
     }
   }

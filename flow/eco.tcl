@@ -316,22 +316,33 @@ if {$route_hook ne ""} {
 }
 hold_trunks $held_trunks $trunk_layers
 
-# The changed trunks are routed first and alone from drawn via stacks, and
-# their pieces at the default width are widened to the rule where no
-# spacing rule is broken, as in the first route
+# The changed trunks are routed first and alone, and their pieces at the
+# default width are widened to the rule where no spacing rule is broken, as
+# in the first route. Drawn stacks joined badly among the fixed wires of
+# the other nets (r16), so the router takes its own way into the pins, and
+# each cell whose access left its outline gets a ring of obstructions on
+# met1 and met2 for a second route.
 set trunk_check [file join $reports_dir eco_trunk_check.rpt]
 if {[llength $routed_trunks]} {
-  lassign [draw_trunk_access $routed_trunks $trunk_landing_length] stacks missed
-  puts "Trunk pins with drawn stacks: [tcl::mathop::+ {*}[lmap entries [dict values $stacks] {llength $entries}]], without: [llength $missed] $missed"
   set aside [set_aside_all_but $routed_trunks]
-  set access [open_trunk_access $routed_trunks $stacks]
   detailed_route -output_drc [file join $reports_dir eco_trunk_drc.rpt] -verbose 1 {*}$trunk_route_options
-  close_trunk_access $access $stacks
-  set faults {}
-  foreach net $routed_trunks {
-    lappend faults {*}[access_faults $net $trunk_layers]
+  set fenced {}
+  for {set round 0} {$round <= $eco_access_rounds} {incr round} {
+    set faults {}
+    foreach net $routed_trunks {
+      lappend faults {*}[access_faults $net $trunk_layers]
+    }
+    puts "Trunk pin accesses outside the cells, round $round: [llength $faults]"
+    if {![llength $faults] || $round == $eco_access_rounds} {
+      break
+    }
+    set fenced [lsort -unique [concat $fenced [lsearch -all -inline -not -exact $faults ""]]]
+    set fence [access_fence $fenced $trunk_nets $eco_access_layers $eco_fence_ring]
+    detailed_route -output_drc [file join $reports_dir eco_trunk_drc.rpt] -verbose 1 {*}$trunk_route_options
+    foreach obstruction $fence {
+      odb::dbObstruction_destroy $obstruction
+    }
   }
-  puts "Trunk pin accesses outside the cells: [llength $faults]"
 
   set routed_shapes [dict create]
   foreach net $routed_trunks {

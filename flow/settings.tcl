@@ -333,6 +333,11 @@ set route_adjustments      {
 # met3 landings of this length
 set trunk_layers           {met3 met4}
 set trunk_landing_length   1.0
+# Trunks that the ECO round routes again take the router's own pin access,
+# with one round of obstruction rings round cells whose access left them
+set eco_access_layers      {met1 met2}
+set eco_fence_ring         1.5
+set eco_access_rounds      1
 set trunk_widen_passes     3
 set antenna_margin         30
 set antenna_diode          sky130_fd_sc_hd__diode_2

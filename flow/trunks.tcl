@@ -305,6 +305,41 @@ proc access_faults {net layers} {
   return $faults
 }
 
+# Obstructions on the access layers in a ring round each listed cell, with
+# the outlines of all trunk cells left open, so that the router climbs to
+# the trunk layers inside the cell. The ECO round uses them for the trunks
+# that it routes again. A ring closed over neighbouring trunk
+# cells walls in their pins where clock buffers stand side by side.
+proc access_fence {cells trunks layers ring} {
+  set dbu [[block] getDbUnitsPerMicron]
+  set width [expr {round($ring * $dbu)}]
+  set open {}
+  foreach net $trunks {
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend open [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set rings {}
+  foreach cell $cells {
+    set box [$cell getBBox]
+    lappend rings [odb::newSetFromRect [expr {[$box xMin] - $width}] [expr {[$box yMin] - $width}] \
+      [expr {[$box xMax] + $width}] [expr {[$box yMax] + $width}]]
+  }
+  set fence {}
+  if {![llength $rings]} {
+    return $fence
+  }
+  set region [odb::subtractSet [odb::orSets $rings] [odb::orSets $open]]
+  foreach name $layers {
+    set layer [[ord::get_db_tech] findLayer $name]
+    foreach rect [odb::getRectangles $region] {
+      lappend fence [odb::dbObstruction_create [block] $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  return $fence
+}
+
 # ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------

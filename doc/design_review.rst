@@ -541,3 +541,47 @@ estimates read 0.382 ns and the routed trees 0.403 to 0.410 ns (D5). Every cell 
 two free sites on each side through every legalization (D6). Hold across
 sides and feeds is repaired as before and reported with the sign-off figures
 (D7), and clock power is measured by ``make clock-review`` (D8, C14).
+
+6. Closure review of release 1.2
+================================
+
+Release 1.1 signed off in the sign-off command but left three items open:
+core-clock skew at ss (0.629 ns against 0.6 ns), 21 wires off the trunk rule
+and 2,111 tracks of global-route overflow. Its worst setup path (+0.133 ns
+at ss) had not been analysed. The closure round for release 1.2 took up each
+of them, and a fault of an own check came to light on the way. The items
+are listed below with the runs that cover them.
+
++------+------------------------------------------+------------------------------------------+-------------+-------------+
+| ID   | Finding                                  | Action                                   | Runs        | Disposition |
++======+==========================================+==========================================+=============+=============+
+| E1   | The tree stage balances on global-route  | Skew round in the ECO round: a clock     | r14, r16,   | taken       |
+|      | estimates, and routing moves single      | delay buffer on the clock input of every | r17         |             |
+|      | arrivals by about 0.1 ns, so the routed  | cell that drives a sink more than        |             |             |
+|      | skew at ss stayed 0.029 ns over the      | 0.50 ns before the latest, read on the   |             |             |
+|      | limit after seven attempts at the tree   | extracted parasitics (section 11.3 of    |             |             |
+|      | stage.                                   | the design specification).               |             |             |
++------+------------------------------------------+------------------------------------------+-------------+-------------+
+| E2   | The router's own pin access of trunk     | Via stacks with met3 landings drawn in   | r15, r16,   | in part     |
+|      | cells leaves the cell on met1 or met2    | every trunk cell before the trunks are   | r17         |             |
+|      | (18 of 21 wires off), and three met3     | routed, the router starting from the     |             |             |
+|      | pieces stay at single width.             | landings. Narrow met3 pieces near the    |             |             |
+|      |                                          | root remain.                             |             |             |
++------+------------------------------------------+------------------------------------------+-------------+-------------+
+| E3   | The repair on the global routes stopped  | The repair goes on to every endpoint it  | r14, r16,   | taken       |
+|      | at an unrepairable shift path and left   | can close.                               | r17         |             |
+|      | the bank write-data paths at minimum     |                                          |             |             |
+|      | sizes (worst setup +0.133 ns at ss).     |                                          |             |             |
++------+------------------------------------------+------------------------------------------+-------------+-------------+
+| E4   | The clock report found no macro by the   | SRAMs found by their masters, so the 20  | r14         | taken       |
+|      | timer's flag, so its sinks left out the  | SRAM clock pins are counted. Their       |             |             |
+|      | SRAM clock pins that section 11 counts.  | arrivals lay within the registers'       |             |             |
+|      |                                          | spread, so no earlier figure changed.    |             |             |
++------+------------------------------------------+------------------------------------------+-------------+-------------+
+| E5   | The router's own extraction reads the    | Every timing figure uses the checks'     | r14         | noted       |
+|      | worst path 0.36 ns lower than the        | extraction, as the clock report and the  |             |             |
+|      | checks' extraction of the same layout.   | sign-off command's slack do.             |             |             |
++------+------------------------------------------+------------------------------------------+-------------+-------------+
+| E6   | Global routing overflows on every        | Stays listed with its figure. No change  | r10, r17    | open        |
+|      | placement tried (r10, three attempts).   | of this round aimed at it.               |             |             |
++------+------------------------------------------+------------------------------------------+-------------+-------------+

@@ -941,18 +941,21 @@ meet the root cells of their trees instead.
 ==============
 
 ``core_clk`` enters at the middle of the south edge on met4. Every register
-and every SRAM clock pin is reached through exactly six cells: a root at the
-pin, a feed, a section driver, a tap, a branch and a leaf. The feed is a
+and every SRAM clock pin is reached through six cells of the tree: a root at
+the pin, a feed, a section driver, a tap, a branch and a leaf. The feed is a
 buffer and the other four cells above the leaf invert, so the registers see
-the rising edge of the pin. Every clock net above the leaves is a trunk. Its
-routed wires run on met3 (east to west) and met4 (north to south) only, at
-double width and double spacing. Only the via stacks down to cell pins,
-inside each cell's outline, use lower layers, and the trunk report lists
-them. Leaf nets use the default rule. Core-clock skew must stay within 0.6 ns
-and insertion delay under 3.5 ns, with clock transitions under 0.5 ns, at
-every corner. Skew is the spread of the latest arrivals of the rising edge
-at all register and macro clock pins, with the late derates applied, as the
-clock report measures it.
+the rising edge of the pin. Leaves whose sinks the routed tree leaves early
+get one clock delay buffer on their input in the ECO round (section 11.3), so
+their sinks are reached through seven cells. Every clock net above the
+leaves is a trunk, the nets of the delay buffers included. Its routed wires
+run on met3 (east to west) and met4 (north to south) only, at double width
+and double spacing. Only the via stacks down to cell pins, inside each
+cell's outline, use lower layers, and the trunk report lists them. Leaf nets
+use the default rule. Core-clock skew must stay within 0.6 ns and insertion
+delay under 3.5 ns, with clock transitions under 0.5 ns, at every corner.
+Skew is the spread of the latest arrivals of the rising edge at all register
+and SRAM clock pins, with the late derates applied, as the clock report
+measures it.
 
 11.1 Levels
 -----------
@@ -1045,24 +1048,58 @@ figures like every other sink.
 11.3 Balance
 ------------
 
-Every sink sees the same number of cells, so the tree is balanced by its
-structure and by drive strength, on a global route of the whole block,
-because placement estimates read the long trunk nets 15 to 20% light. A cell
-whose latest sink is early is made one drive size weaker, from the roots
-down, as long as its latest sink stays 0.15 ns short of the latest of the
-core and the worst slew at the inputs it drives stays within 0.34 ns (trunk
-cells) or 0.20 ns (leaves). The guard covers the arrivals that routing
-moves, the trunk bound lies under 0.42 ns by the ratio of extracted to
-estimated slew seen on the first routed trees, and the leaf bound keeps the
-clock pins under 0.15 ns at the typical corner. The pass
-repeats until no cell changes. Below ``clkbuf_2`` a leaf buffer steps to the
-kit's clock delay buffers ``clkdlybuf4s15_2``, ``clkdlybuf4s25_2`` and
-``clkdlybuf4s50_2``, which have the drive of ``clkbuf_2`` and more delay, so
-an early leaf can be delayed without a slower output. The cells on the path
-to the latest sink are then made one size stronger, from the leaf up, as long as each step makes
-the latest sink earlier. No delay cells or unloaded cells are added, because
-they would leave the registers at unequal depth and serve no function; a
-delay buffer only ever stands in for a leaf buffer.
+The tree is balanced in two steps. At the tree stage every sink sees the
+same number of cells, and the tree is balanced by its structure and by drive
+strength, on a global route of the whole block, because placement estimates
+read the long trunk nets 15 to 20% light. A cell whose latest sink is early
+is made one drive size weaker, from the roots down, as long as its latest
+sink stays 0.15 ns short of the latest of the core and the worst slew at the
+inputs it drives stays within 0.34 ns (trunk cells) or 0.20 ns (leaves). The
+guard covers the arrivals that routing moves, the trunk bound lies under
+0.42 ns by the ratio of extracted to estimated slew seen on the first routed
+trees, and the leaf bound keeps the clock pins under 0.15 ns at the typical
+corner. The pass repeats until no cell changes. Below ``clkbuf_2`` a leaf
+buffer steps to the kit's clock delay buffers ``clkdlybuf4s15_2``,
+``clkdlybuf4s25_2`` and ``clkdlybuf4s50_2``, which have the drive of
+``clkbuf_2`` and more delay. The cells on the path to the latest sink are
+then made one size stronger, from the leaf up, as long as each step makes
+the latest sink earlier.
+
+The structure alone cannot hold the limit. Routing moves single arrivals by
+about 0.1 ns against the estimates, and the earliest sinks (gated and free
+registers of the response builder and the egress FIFO near the pin) sit
+behind leaves with 16 registers that the slew bounds keep from being made
+weaker. In r12 the routed tree read 0.629 ns of skew at ss. The ECO round
+therefore balances the early end on the routed block, with the customary
+delay cells in front of early leaves:
+
+- The late rising arrivals at ss are read on the extracted parasitics of the
+  finished layout, derates applied, at every register and SRAM clock pin.
+- Each cell that drives a sink more than 0.50 ns before the latest gets a
+  delay buffer on its clock input, placed in a free site beside it. The
+  buffer is the smallest of ``clkdlybuf4s15_2``, ``clkdlybuf4s18_2``,
+  ``clkdlybuf4s25_2``, ``clkdlybuf4s25_1``, ``clkdlybuf4s50_2`` and
+  ``clkdlybuf4s50_1`` that lifts the cell's earliest sink to 0.50 ns before
+  the latest, as long as its latest sink stays 0.05 ns short of the latest of
+  the core, and otherwise the largest that keeps to that. The single-drive
+  s15 and s18 cells are on the kit's list of cells kept out of use.
+- The pass repeats up to three times, because a delay buffer's input is
+  lighter than the leaf it feeds and so brings the other leaves of its
+  branch earlier.
+- The new nets are trunks. They and the branch nets they join are routed
+  first and alone under the trunk rule, from via stacks drawn in each cell,
+  before the rest of the ECO's nets. While the new cells are legalized, the
+  rows under met3 trunk wire near them are blocked, since a cell there
+  leaves its own trunk no way up from its pins, and signal wires over a new
+  cell are routed again.
+
+The target of 0.50 ns leaves 0.10 ns of the limit for the new wires, the
+extraction of the final layout and the other corners. Each delay buffer
+gives its sinks the same delay, so the registers of one leaf stay together.
+Delay buffers that stand in for a leaf buffer remain part of the first step.
+The delay cell report lists every new cell with its delay, output slew and
+sinks at ss, tt and ff, and fails when hold at or under 0 ns remains on a path
+that one of its registers captures.
 
 The build stops at the tree stage when a section, feed or root exceeds its
 load limit, when the slew at any input on a core clock net or trunk exceeds
@@ -1071,9 +1108,8 @@ the latest sink on those estimates arrives after 3.40 ns, or when a sink is
 reached through any other number of cells than six, or through other than
 four inverting ones. A placement that overloads the tree therefore shows at
 the tree stage and not at sign-off. The skew on the estimates is reported
-against 0.52 ns but does not stop the build, because routing moves single
-arrivals by about 0.1 ns and the clock report on the routed layout judges
-it. Timing repair follows the balance.
+against 0.52 ns but does not stop the build. Timing repair follows the
+balance.
 
 11.4 Figures
 ------------

@@ -63,6 +63,30 @@ the stage that gives the figure. Each run has a record in this folder.
 +-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
 | r13 | release 1.1, commit 1de42a6   | sign-off    | +0.133   | 0        | +0.081   | 2,111    | 0   | 61,769 cells, 48.9%    |
 +-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r14 | rebuild of 52fe3c7, base      | ECO round   | +0.133   | 0        | +0.081   | 2,111    | -   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r14 | S1, skew round                | ECO round   | +0.133   | 0        | +0.059   | 2,111    | -   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r14 | S2, trunks alone              | ECO round   | -        | -        | -        | 2,111    | -   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r14 | S3, signal wires cleared      | ECO round   | -        | -        | -        | 2,111    | -   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r14 | S4, wires to met3 cleared     | ECO round   | +0.134   | 0        | +0.056   | 2,111    | -   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r14 | S5, rows under trunks blocked | ECO round   | +0.133   | 0        | -        | 2,111    | -   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r14 | P1, repair reach              | ECO round   | +0.465   | 0        | +0.059   | 2,243    | -   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r15 | drawn trunk access            | final       | -0.095   | -0.136   | -        | 2,111    | -   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r16 | T2, integrated                | ECO round   | +0.446   | 0        | +0.044   | 2,243    | -   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r16 | T3                            | ECO round   | +0.445   | 0        | +0.058   | 2,243    | -   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r16 | T4                            | ECO round   | +0.452   | 0        | +0.053   | 2,243    | -   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r16 | T5                            | ECO round   | +0.448   | 0        | +0.060   | 2,243    | -   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
 
 Synthesis slack is timed with ideal clocks and with high-fanout nets still
 unbuffered, so it is far more pessimistic than a layout figure. The global
@@ -75,7 +99,12 @@ adjusted capacity at the global route after repair in the routing stage, and
 the WNS of r08 and r11 comes from the own clock report on the final stage,
 before the ECO round. The overflow of r10 is taken from global routing on
 the clock-tree database with the routing stage's settings, which gave 2,433
-tracks for r09.
+tracks for r09. The global-route logs of r11 were not kept, so its overflow
+is not given. The trials of r14 to r16 reran the ECO round, or routing and
+the stages after it, on databases of the base of r14, so their overflow is
+that of the routing stage they used, and their WNS and hold come from the own
+clock report on the final layout, one corner a session. S2 and S3 stopped in
+the ECO round's trunk route, and the hold of S5 was not read.
 ``signoff.csv`` holds the main figures of the release run r13, written by
 the sign-off command under ``SIGNOFF_FLAGS=--record``, against which every
 later whole run is compared. r13 reran only the ECO round and the steps

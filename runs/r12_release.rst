@@ -29,7 +29,9 @@ pin read 0.0477 ns at ss against the kit's 0.04 ns limit.
 
 Commit 1de42a6 makes the ECO round read the slew of every SRAM address and
 mask pin on the extracted parasitics and route each net over the limit
-again. r13 was ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean
+again. r13 was not a release run. It was an incremental run of the ECO
+round and the steps after it on the layout of r12, and its sign-off command
+was started by hand. r13 was ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean
 checkout of commit 1de42a6 with the build folder of r12 copied in. The stages
 are redone when the content of their inputs changes, so only the ECO round
 and every step after it ran again, and the layout up to the routed database

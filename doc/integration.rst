@@ -13,16 +13,15 @@ The ``irx`` block is a hard macro of the chip top, a strip of about 4.4:1 placed
 between the DMA controller to the north and the peripheral bridge to the
 south. Its die is 5,651.10 x 1,275.68 um, fixed since the RTL freeze, with a
 core of 5,630.86 x 1,253.92 um that starts at (10.12, 10.88) um. The block
-holds ten SRAM macros in a row along its north edge and 61,769 placed cells,
+holds ten SRAM macros in a row along its north edge and 62,081 placed cells,
 not counting fill, tap and decap cells. Its ports and their behaviour are
 specified in the Lisnaskea-IRX interface specification, and its design in the
 Lisnaskea-IRX design specification.
 
 All coordinates in these notes are in microns from the south-west corner of
 the die, in the orientation of the LEF view (R0). The figures come from the
-release 1.1 runs r12 (commit 1569bed) and r13 (commit 1de42a6) and their
-final layout after the ECO step, unless a section names release 1.0's run
-r09. The two layouts differ by one rerouted SRAM address net.
+release 1.2 run r17 (commit 428b99f) and its final layout after the ECO
+step, unless a section names an earlier run.
 The block is not signed off yet, and section 9 lists what is still open.
 
 2. Views
@@ -174,10 +173,10 @@ sign-off IR check of the block feeds the straps at those ends only.
 +--------------------------------------------------------------------+--------------------------------------+
 | block, from the strap ends to every cell and macro supply pin      | 1.5%, 27 mV                          |
 +--------------------------------------------------------------------+--------------------------------------+
-| block, measured on r12 (sign-off IR check, sources at the strap    | ``VPWR`` 0.96% (17.3 mV),            |
-| ends)                                                              | ``VGND`` 1.01% (18.2 mV)             |
+| block, measured on r17 (sign-off IR check, sources at the strap    | ``VPWR`` 0.97% (17.4 mV),            |
+| ends)                                                              | ``VGND`` 1.01% (18.3 mV)             |
 +--------------------------------------------------------------------+--------------------------------------+
-| power on the workload, r12                                         | 154.3 mW, of it 91.7 mW in the       |
+| power on the workload, r17                                         | 155.0 mW, of it 91.7 mW in the       |
 |                                                                    | SRAMs, 86 mA at 1.80 V               |
 +--------------------------------------------------------------------+--------------------------------------+
 
@@ -218,7 +217,7 @@ resets and the test inputs. The clocks and resets are listed below.
 The chip top balances its own clock trees against the block's insertion
 delay, the clock arrival at the block's registers counted from its clock pin.
 The figures below are from the project's clock report on the final layout of
-the release run r12, with
+the release run r17, with
 the derates of the sign-off constraints and the SRAM clock pins among the
 sinks. The Liberty views and the hand-off constraints always carry the
 figures of their own layout.
@@ -227,31 +226,32 @@ figures of their own layout.
 | Clock        | Corner | Insertion delay (ns)    | Skew (ns)    | Clock pin slew    |
 |              |        |                         |              | (ns)              |
 +==============+========+=========================+==============+===================+
-| ``core_clk`` | ss     | 2.550 to 3.178          | 0.629        | 0.262             |
+| ``core_clk`` | ss     | 2.691 to 3.195          | 0.504        | 0.261             |
 +--------------+--------+-------------------------+--------------+-------------------+
-|              | tt     | 1.413 to 1.808          | 0.395        | 0.149             |
+|              | tt     | 1.490 to 1.814          | 0.324        | 0.149             |
 +--------------+--------+-------------------------+--------------+-------------------+
-|              | ff     | 0.946 to 1.232          | 0.287        | 0.104             |
+|              | ff     | 0.998 to 1.235          | 0.237        | 0.103             |
 +--------------+--------+-------------------------+--------------+-------------------+
-| ``link_clk`` | ss     | 3.186 to 3.239          | 0.053        | 0.127             |
+| ``link_clk`` | ss     | 3.214 to 3.302          | 0.088        | 0.128             |
 +--------------+--------+-------------------------+--------------+-------------------+
-|              | tt     | 1.783 to 1.810          | 0.027        | 0.079             |
+|              | tt     | 1.810 to 1.836          | 0.027        | 0.079             |
 +--------------+--------+-------------------------+--------------+-------------------+
-|              | ff     | 1.181 to 1.207          | 0.026        | 0.058             |
+|              | ff     | 1.198 to 1.223          | 0.025        | 0.058             |
 +--------------+--------+-------------------------+--------------+-------------------+
-| ``pclk``     | ss     | 1.097 to 1.109          | 0.011        | 0.120             |
+| ``pclk``     | ss     | 1.098 to 1.110          | 0.012        | 0.120             |
 +--------------+--------+-------------------------+--------------+-------------------+
-|              | tt     | 0.618 to 0.625          | 0.007        | 0.075             |
+|              | tt     | 0.621 to 0.628          | 0.007        | 0.075             |
 +--------------+--------+-------------------------+--------------+-------------------+
-|              | ff     | 0.418 to 0.422          | 0.005        | 0.056             |
+|              | ff     | 0.420 to 0.425          | 0.005        | 0.056             |
 +--------------+--------+-------------------------+--------------+-------------------+
 
-The worst slew on any clock net is 0.403 ns at ss, 0.241 ns at tt and
-0.177 ns at ff, within the 0.5 ns limit. The core-clock insertion delay meets
-the specification's limit of 3.5 ns at every corner. The core-clock skew at
-ss (0.629 ns) exceeds the specification's limit of 0.6 ns (section 9). In
-release 1.0 (r09) the core clock read 2.405 to 3.146 ns of insertion, 0.741 ns
-of skew and 0.592 ns of worst clock slew at ss.
+The worst slew on any clock net is 0.409 ns at ss, 0.245 ns at tt and
+0.179 ns at ff, within the 0.5 ns limit. The core-clock insertion delay and
+skew meet the specification's limits of 3.5 ns and 0.6 ns at every corner.
+92 leaves and clock gates near the clock pin are reached through a clock
+delay buffer of the ECO round (design specification, section 11.3). In
+release 1.1 (r12) the core clock read 2.550 to 3.178 ns of insertion and
+0.629 ns of skew at ss, over the limit.
 
 Each reset may be asserted alone at any time and resets its own domain. Its
 effect at the ports is specified in the interface specification, section 6.
@@ -571,25 +571,24 @@ above the met3 pins on the same edges.
 9. Open items
 =============
 
-The block is not signed off. The open items of release 1.1 are listed below
-with their figures from the release run r12.
+The block is not signed off. The open items of release 1.2 are listed below
+with their figures from the release run r17.
 
 +-------------------------------------------+-------------------------------------------------+-------------------+
 | Item                                      | Figure                                          | Limit             |
 +===========================================+=================================================+===================+
-| core-clock skew at ss                     | 0.629 ns (tt 0.395 and ff 0.287 pass)           | 0.6 ns            |
+| trunk rule                                | 40 wires off the rule on 415 trunk nets, 34 of  | none off the rule |
+|                                           | them on trunks that the ECO round routes again  |                   |
+|                                           | (pin access outside cell outlines and           |                   |
+|                                           | single-width met3 wires)                        |                   |
 +-------------------------------------------+-------------------------------------------------+-------------------+
-| trunk rule                                | 21 wires off the rule on 323 trunk nets, met2   | none off the rule |
-|                                           | wires and vias outside cell outlines and        |                   |
-|                                           | single-width met3 wires                         |                   |
-+-------------------------------------------+-------------------------------------------------+-------------------+
-| global-route overflow                     | 1,926 gcell edges over capacity by 2,111 tracks | no overflow       |
+| global-route overflow                     | 2,047 gcell edges over capacity by 2,243 tracks | no overflow       |
 |                                           | before detailed routing, which ended with no    |                   |
 |                                           | violation                                       |                   |
 +-------------------------------------------+-------------------------------------------------+-------------------+
 
-The clock-net slew and the transition report, open in release 1.0, pass in
-r12 at every corner. The core-clock insertion delay passes, at 2.550 to
-3.178 ns at ss. The DRC and LVS decks pass on the r12 layout, with the SRAM
-macros as black boxes. Timing and power through the SRAMs rest on their
-typical-only views, so those figures are estimates.
+The core-clock skew, open in release 1.1, passes in r17 at every corner, as
+do the clock-net slew, the insertion delay and the transition report. The
+DRC and LVS decks pass on the r17 layout, with the SRAM macros as black
+boxes. Timing and power through the SRAMs rest on their typical-only views,
+so those figures are estimates.

@@ -1115,22 +1115,41 @@ balance.
 ------------
 
 The figures below are from the own clock report on the final layout of the
-release run r12 after the ECO round, with parasitics extracted at each
+release run r17 after the ECO round, with parasitics extracted at each
 corner. The slow corner carries the aging derate (1.134 late on cells, 1.05
-on nets). Skew misses its limit at ss by 0.029 ns.
+on nets). Every corner is within the limits.
 
 +--------+----------------+-----------+-----------------+-------------------+-----------------+----------------+
 | Corner | Insertion (ns) | Skew (ns) | Clock pin slew  | Worst clock slew  | Setup WNS (ns)  | Hold WNS (ns)  |
 |        |                |           | (ns)            | (ns)              |                 |                |
 +========+================+===========+=================+===================+=================+================+
-| ss     | 2.550 to 3.178 |     0.629 |           0.262 |             0.403 |           0.133 |          0.397 |
+| ss     | 2.691 to 3.195 |     0.504 |           0.261 |             0.409 |           0.448 |          0.418 |
 +--------+----------------+-----------+-----------------+-------------------+-----------------+----------------+
-| tt     | 1.413 to 1.808 |     0.395 |           0.149 |             0.241 |           3.246 |          0.186 |
+| tt     | 1.490 to 1.814 |     0.324 |           0.149 |             0.245 |           3.211 |          0.149 |
 +--------+----------------+-----------+-----------------+-------------------+-----------------+----------------+
-| ff     | 0.946 to 1.232 |     0.287 |           0.104 |             0.177 |           4.051 |          0.081 |
+| ff     | 0.998 to 1.235 |     0.237 |           0.103 |             0.179 |           4.030 |          0.060 |
 +--------+----------------+-----------+-----------------+-------------------+-----------------+----------------+
 
-The five-level tree of release 1.0 read 2.405 to 3.146 ns of insertion,
+The skew round of r17 gave 92 cells a ``clkdlybuf4s18_2`` in three passes,
+which lifted the earliest sink at ss from 2.584 to 2.688 ns on the finished
+layout's parasitics, against a latest of 3.196 ns (0.508 ns of skew before
+the new wires were routed). The delay cell report gives the figures below
+for the 92 cells, which clock 688 sinks. Hold is the worst slack of the
+1,413 endpoints that those sinks capture, and the report on each cell is in
+``runs/r17_reports/``.
+
++--------+-------------------+-------------------+---------------------------+
+| Corner | Delay (ns)        | Output slew (ns)  | Hold behind them (ns)     |
++========+===================+===================+===========================+
+| ss     | 0.423 to 0.492    | 0.088 at most     | +0.421                    |
++--------+-------------------+-------------------+---------------------------+
+| tt     | 0.240 to 0.272    | 0.056 at most     | +0.149                    |
++--------+-------------------+-------------------+---------------------------+
+| ff     | 0.151 to 0.173    | 0.040 at most     | +0.060                    |
++--------+-------------------+-------------------+---------------------------+
+
+Skew at ss was 0.629 ns in r12, before the skew round existed. The
+five-level tree of release 1.0 read 2.405 to 3.146 ns of insertion,
 0.741 ns of skew and 0.592 ns of worst clock slew at ss in r09, and 0.520 ns
 and 0.494 ns on the placement of r06. The stages of the latest register's
 clock path at ss in r12 are listed below, with the arrival of the clock
@@ -1155,12 +1174,13 @@ the port constraints.
 | leaf (``sdlclkp_4``)           |           3.178 |      0.175 |
 +--------------------------------+-----------------+------------+
 
-The latest register leaves 0.32 ns of the 3.5 ns limit. The latest sinks
-are registers of bank 2 behind cells at full strength and full load, and
-the earliest are gated and free registers of the response builder and the
-egress FIFO near the pin, whose cells the slew bounds keep from being made
-weaker. About 950 sinks arrive within 0.1 ns of the latest, so no single
-cell moves the skew (run record r11).
+The latest register left 0.32 ns of the 3.5 ns limit in r12 and 0.31 ns in
+r17. The latest sinks are registers of bank 2 behind cells at full strength
+and full load. The earliest were gated and free registers of the response
+builder and the egress FIFO near the pin, whose cells the slew bounds keep
+from being made weaker, and they are the sinks that the skew round delays.
+About 950 sinks arrive within 0.1 ns of the latest, so no single cell of the
+tree moves the skew (run record r11).
 
 The link and APB trees are local to their regions, are built by the tree
 builder from their pins and follow the same trunk rule.

@@ -87,6 +87,8 @@ the stage that gives the figure. Each run has a record in this folder.
 +-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
 | r16 | T5                            | ECO round   | +0.448   | 0        | +0.060   | 2,243    | -   | -                      |
 +-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r17 | release 1.2, commit 428b99f   | sign-off    | +0.448   | 0        | +0.060   | 2,243    | 0   | 62,081 cells, 49.0%    |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
 
 Synthesis slack is timed with ideal clocks and with high-fanout nets still
 unbuffered, so it is far more pessimistic than a layout figure. The global
@@ -105,7 +107,8 @@ the stages after it, on databases of the base of r14, so their overflow is
 that of the routing stage they used, and their WNS and hold come from the own
 clock report on the final layout, one corner a session. S2 and S3 stopped in
 the ECO round's trunk route, and the hold of S5 was not read.
-``signoff.csv`` holds the main figures of the release run r13, written by
+``signoff.csv`` holds the main figures of the release run r17, written by
 the sign-off command under ``SIGNOFF_FLAGS=--record``, against which every
 later whole run is compared. r13 reran only the ECO round and the steps
-after it on the layout of r12, so its overflow is that of r12.
+after it on the layout of r12, so it was not a release run, and its
+overflow is that of r12.

@@ -50,8 +50,8 @@ of obstruction rings, the way that S5 of r14 routed them, and keeps the
 drawn access of the routing stage for every other trunk. Its rerouted
 trunks left 23 accesses outside their cells after the first route and 7
 after the round of rings, and 34 of its 40 wires off the rule lie on them:
-19 of the new delay nets and 15 of the branch nets (13 of them met3 pieces
-left narrow for spacing). The other 6 are the narrow met3 pieces of the
+19 wires on 8 of the new delay nets and 15 on 11 of the branch nets (11 of
+them met3 pieces left narrow for spacing). The other 6 are the narrow met3 pieces of the
 routing stage. T5 was taken into the flow.
 
 2. Not run

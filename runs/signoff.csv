@@ -6,16 +6,16 @@ irx,bench_nread_latency_ns,224
 irx,bench_swrite_cycles,32
 irx,bench_swrite_saturated_cycles,32
 irx,bench_write_under_atomics_ns,352
-irx,cell_area_um2,725426
+irx,cell_area_um2,727767
 irx,core_area_um2,7.06065e+06
 irx,die_area_um2,7.209e+06
-irx,excepted_endpoints,4564
+irx,excepted_endpoints,4556
 irx,exceptions,18
-irx,hold_slack_ns,0.081095
+irx,hold_slack_ns,0.060311
 irx,max_delays_ns,118.5
 irx,period_ns,12.5
-irx,power_mw,154.265
-irx,setup_slack_ns,0.133443
+irx,power_mw,154.97
+irx,setup_slack_ns,0.448265
 irx,synth_cells,45675
-irx,timed_endpoints,62518
-irx,wire_length_um,5.52044e+06
+irx,timed_endpoints,62514
+irx,wire_length_um,5.51519e+06

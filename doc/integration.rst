@@ -266,28 +266,28 @@ synchronizers are bypassed and each reset pin drives its flops directly.
 constraints of both modes on the routed layout and its extracted parasitics
 at each corner, and writes one report per corner
 (``clock_review_<corner>.txt``), so that each release rebuilds them from its
-own layout. It runs in every ``make signoff``. On the release layout of r12
+own layout. It runs in every ``make signoff``. On the release layout of r17
 every item passed at every corner in both modes, with the worst figures
 below. The tables of sections 5.2 to 5.6 give the figures of release 1.0's
-run r09 per corner, which the figures of r12 follow closely.
+run r09 per corner, which the figures of r17 follow closely.
 
 +--------------------------------------------+----------------------------+-------------------+
-| Item                                       | r12, worst                 | Limit             |
+| Item                                       | r17, worst                 | Limit             |
 +============================================+============================+===================+
-| gating setup and hold at the ``GATE`` pins | +2.256 ns (ss), +0.356 ns  | 0 ns              |
+| gating setup and hold at the ``GATE`` pins | +2.223 ns (ss), +0.342 ns  | 0 ns              |
 |                                            | (ff), none below zero      |                   |
 +--------------------------------------------+----------------------------+-------------------+
 | enable and test enable fanout              | 16 and 15                  | 16                |
 +--------------------------------------------+----------------------------+-------------------+
 | registers behind gates unclocked in shift  | 0 of 6,364                 | none              |
 +--------------------------------------------+----------------------------+-------------------+
-| core port-register deviation from the mean | 0.158 ns (ss)              | 0.3 ns            |
+| core port-register deviation from the mean | 0.173 ns (ss)              | 0.3 ns            |
 +--------------------------------------------+----------------------------+-------------------+
-| core latency to the port-register mean     | 2.923 ns (ss), 1.676 ns    | none              |
-|                                            | (tt), 1.141 ns (ff)        |                   |
+| core latency to the port-register mean     | 2.971 ns (ss), 1.706 ns    | none              |
+|                                            | (tt), 1.162 ns (ff)        |                   |
 +--------------------------------------------+----------------------------+-------------------+
-| clock network power at tt                  | 26.35 mW in 2,597 cells,   | none              |
-|                                            | 66% of the 40 mW estimate  |                   |
+| clock network power at tt                  | 27.06 mW in 2,689 cells,   | none              |
+|                                            | 68% of the 40 mW estimate  |                   |
 +--------------------------------------------+----------------------------+-------------------+
 | Gray pointer crossing with clock spread    | 1.029 ns (egress write     | 12.5 ns           |
 |                                            | pointer, ss)               |                   |

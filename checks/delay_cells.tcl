@@ -2,7 +2,7 @@
 # delay_cells.tcl  Clock delay cells of the skew round at one corner
 # ============================================================================
 
-# Each delay cell of the ECO's skew round with its delay and output slew,
+# Each delay cell of the skew round with its delay and output slew,
 # the arrivals of the sinks behind it, and the hold slack of the paths that
 # those sinks capture. Hold at or under the margin fails.
 

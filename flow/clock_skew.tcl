@@ -2,13 +2,26 @@
 # clock_skew.tcl  Delay cells in front of early core-clock leaves
 # ============================================================================
 
-# Sourced by the ECO round after the extracted parasitics are read. Arrivals
-# are the late rising arrivals at ss with derates, as the clock report reads
-# them. Every cell that drives sinks more than the skew target before the
-# latest one gets a delay buffer on its clock input, so that all its sinks
-# move together and none passes the latest less the guard.
+# Arrivals are the late rising arrivals at ss with derates, as the clock
+# report reads them, on the extracted parasitics of the first route. Every
+# cell that drives sinks more than the skew target before the latest one
+# gets a delay buffer on its clock input, so that all its sinks move
+# together and none passes the latest less the guard. The buffers chosen
+# here are written to a plan that skew_cells.tcl builds into the tree-stage
+# database.
 
-set_mode $first_mode
+source [file join [file dirname [info script]] setup.tcl]
+set sdc_test_inputs held
+load_design [file join first 6_final]
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+set spef [file join $results_dir first parasitics 6_final_ss.spef]
+if {![file exists $spef]} {
+  error "no extracted parasitics of the first route: $spef"
+}
+read_spef $spef
+
 set skew_report [file join $reports_dir clock_skew.txt]
 set dbu [[block] getDbUnitsPerMicron]
 
@@ -218,12 +231,35 @@ for {set pass 1} {$pass <= $clock_skew_passes} {incr pass} {
 }
 
 set channel [open $skew_report w]
-puts $channel "Skew round of the ECO at ss on the extracted parasitics of 6_final, new wires unestimated"
+puts $channel "Skew round at ss on the extracted parasitics of the first route, new wires unestimated"
 puts $channel [format "Before: %d sinks, %.3f to %.3f ns, skew %.3f ns, floor %.3f ns, ceiling %.3f ns" \
   $sink_count $earliest $latest [expr {$latest - $earliest}] $floor $ceiling]
 puts $channel [join $passes "\n"]
 puts $channel [join $lines "\n"]
 close $channel
 
-# Repair that follows times the scenes of every mode, as it did before
-set_mode [lindex $eco_modes end-1]
+# ----------------------------------------------------------------------------
+# Plan
+# ----------------------------------------------------------------------------
+# One line a delay cell: the cell that it drives, that cell's clock input
+# and the delay cell's master
+set plan [open [file join $results_dir clock_skew_plan.txt] w]
+puts $plan [format "%-60s %-6s %s" driver input delay_cell]
+foreach inst [lsort -dictionary [lmap inst [[block] getInsts] {$inst getName}]] {
+  if {![string match clock_delay_* $inst]} {
+    continue
+  }
+  set buffer [[block] findInst $inst]
+  set loads {}
+  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    error "delay cell $inst drives [llength $loads] pins, not one"
+  }
+  set load [lindex $loads 0]
+  puts $plan [format "%-60s %-6s %s" [[$load getInst] getName] [[$load getMTerm] getName] [[$buffer getMaster] getName]]
+}
+close $plan

@@ -132,8 +132,6 @@ foreach inst [[block] getInsts] {
 }
 
 global_route -start_incremental
-source [file join $flow_dir clock_skew.tcl]
-pad_clock_cells
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -152,47 +150,7 @@ foreach inst [[block] getInsts] {
   }
 }
 
-# A delay cell under a trunk's met3 wire has no pin access for its own
-# trunk, which keeps to met3 and met4, so the rows under met3 trunk wire
-# near the new cells are blocked while they are legalized
-set trunk_names [dict create]
-foreach net [trunk_nets] {
-  dict set trunk_names [$net getName] $net
-}
-set reach [expr {round(30.0 * [[block] getDbUnitsPerMicron])}]
-set margin [expr {round(0.3 * [[block] getDbUnitsPerMicron])}]
-set delay_cells [lsearch -all -inline -glob [lmap inst $changed {$inst getName}] clock_delay_*]
-set blockages {}
-dict for {name net} $trunk_names {
-  if {![llength $delay_cells]} {
-    break
-  }
-  foreach shape [wire_shapes $net] {
-    if {[lindex $shape 0] ne "segment" || [[lindex $shape 1] getName] ne "met3"} {
-      continue
-    }
-    lassign $shape kind layer rule x1 y1 x2 y2
-    set near 0
-    foreach cell $delay_cells {
-      set box [[[block] findInst $cell] getBBox]
-      if {min($x1, $x2) - $reach <= [$box xMax] && max($x1, $x2) + $reach >= [$box xMin] &&
-          min($y1, $y2) - $reach <= [$box yMax] && max($y1, $y2) + $reach >= [$box yMin]} {
-        set near 1
-        break
-      }
-    }
-    if {$near} {
-      set half [expr {[$layer getWidth] + $margin}]
-      lappend blockages [odb::dbBlockage_create [block] [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
-        [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]]
-    }
-  }
-}
-puts "Placement blockages under met3 trunk wire near the delay cells: [llength $blockages]"
 detailed_placement
-foreach blockage $blockages {
-  odb::dbBlockage_destroy $blockage
-}
 foreach inst [[block] getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
@@ -212,72 +170,6 @@ foreach inst $changed {
 }
 set touched [dict merge $touched $sram_reroute]
 
-# Wires up to met3 over a new delay cell shut in its pins once the other
-# nets are set aside as fixed for the trunk route, so they are routed again
-# too, all but the trunks
-set clear [expr {round($clock_delay_clearance * [[block] getDbUnitsPerMicron])}]
-set delay_boxes {}
-foreach inst $changed {
-  if {[string match clock_delay_* [$inst getName]]} {
-    set box [$inst getBBox]
-    lappend delay_boxes [list [expr {[$box xMin] - $clear}] [expr {[$box yMin] - $clear}] \
-      [expr {[$box xMax] + $clear}] [expr {[$box yMax] + $clear}]]
-  }
-}
-set cleared 0
-foreach net [[block] getNets] {
-  set wire [$net getWire]
-  if {![llength $delay_boxes] || $wire eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]] ||
-      [dict exists $trunk_names [$net getName]] || [$net getSigType] ni {SIGNAL CLOCK}} {
-    continue
-  }
-  set span [$wire getBBox]
-  set near {}
-  foreach box $delay_boxes {
-    lassign $box x1 y1 x2 y2
-    if {[$span xMin] <= $x2 && [$span xMax] >= $x1 && [$span yMin] <= $y2 && [$span yMax] >= $y1} {
-      lappend near $box
-    }
-  }
-  if {![llength $near]} {
-    continue
-  }
-  set over 0
-  foreach shape [wire_shapes $net] {
-    switch [lindex $shape 0] {
-      segment {
-        lassign $shape kind layer rule sx1 sy1 sx2 sy2
-        set name [$layer getName]
-      }
-      via {
-        lassign $shape kind via opcode sx1 sy1 bottom
-        set sx2 $sx1
-        set sy2 $sy1
-        set name [$bottom getName]
-      }
-      default {
-        continue
-      }
-    }
-    if {$name ni {li1 met1 met2 met3}} {
-      continue
-    }
-    foreach box $near {
-      lassign $box x1 y1 x2 y2
-      if {min($sx1, $sx2) <= $x2 && max($sx1, $sx2) >= $x1 && min($sy1, $sy2) <= $y2 && max($sy1, $sy2) >= $y1} {
-        set over 1
-      }
-    }
-    if {$over} {
-      break
-    }
-  }
-  if {$over} {
-    dict set touched [$net getName] $net
-    incr cleared
-  }
-}
-puts "Nets over the new delay cells routed again: $cleared"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -290,8 +182,7 @@ global_route -end_incremental
 # Route, antennas and fill
 # ----------------------------------------------------------------------------
 # The trunks are held as special wires, or the router would move them again.
-# Trunks that the ECO changed, those round the delay cells among them, are
-# routed again under the trunk rule.
+# Trunks that the ECO changed are routed again under the trunk rule.
 set trunk_nets [trunk_nets]
 set held_trunks {}
 set routed_trunks {}

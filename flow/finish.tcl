@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
-load_design 5_route
+load_design [file join $pass_dir 5_route]
 
 # ----------------------------------------------------------------------------
 # Fill and supplies
@@ -24,4 +24,4 @@ check_routes [file join $reports_dir 6_final_drc.rpt]
 # The DEF goes out before any extraction, which would drop the router's
 # patches.
 save_stage 6_final
-write_verilog [file join $results_dir 6_final.v]
+write_verilog [file join $results_dir $pass_dir 6_final.v]

@@ -4,7 +4,8 @@
 
 set all_corners 1
 source [file join [file dirname [info script]] setup.tcl]
-load_design 4_cts
+# The first route starts from the tree, the final one from the skew round
+load_design [expr {$route_pass eq "first" ? "4_cts" : "4_skew"}]
 apply_dont_use
 set ::clock_tree_built 1
 read_sdc $sdc_file

@@ -21,7 +21,11 @@ set results_dir            [setting_from_env IRX_RESULTS [file join $root_dir bu
 set views_dir              [setting_from_env IRX_VIEWS   [file join $root_dir build views]]
 set netlist_file           [setting_from_env IRX_NETLIST [file join $results_dir 1_synth.v]]
 set sdc_file               [setting_from_env IRX_SDC     [file join $root_dir constraints irx_func.sdc]]
-set reports_dir            [file join $results_dir reports]
+# The first route, whose layout the skew round reads, keeps its stages and
+# reports in a folder of its own
+set route_pass             [setting_from_env IRX_ROUTE_PASS final]
+set pass_dir               [expr {$route_pass eq "first" ? "first" : ""}]
+set reports_dir            [file join $results_dir $pass_dir reports]
 set logs_dir               [file join $results_dir logs]
 set thread_count           4
 
@@ -286,14 +290,13 @@ set clock_sink_slew        0.20
 set clock_balance_guard    0.15
 set clock_balance_passes   6
 
-# Skew round of the ECO on the routed block. Early cells get a delay
-# buffer on their clock input, ordered by size; the kit's drc_exclude list
-# bars the single-drive s15 and s18 cells.
+# Skew round on the extracted parasitics of the first route. Early cells
+# get a delay buffer on their clock input, ordered by size, and the buffers
+# go into the tree-stage database for the final route; the kit's
+# drc_exclude list bars the single-drive s15 and s18 cells.
 set clock_skew_target      0.50
 set clock_delay_guard      0.05
 set clock_skew_passes      3
-# Signal wires this close to a new delay cell are routed again after it
-set clock_delay_clearance  0.5
 set clock_delay_cells      {
   sky130_fd_sc_hd__clkdlybuf4s15_2
   sky130_fd_sc_hd__clkdlybuf4s18_2

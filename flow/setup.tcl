@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] geometry.tcl]
 set_thread_count $thread_count
-file mkdir $results_dir $reports_dir $logs_dir
+file mkdir $results_dir $reports_dir $logs_dir [file join $results_dir $pass_dir]
 
 # Views
 read_lef $tech_lef
@@ -51,8 +51,8 @@ proc apply_dont_use {} {
 }
 
 proc save_stage {stage} {
-  write_db [file join $::results_dir $stage.odb]
-  write_def [file join $::results_dir $stage.def]
+  write_db [file join $::results_dir $::pass_dir $stage.odb]
+  write_def [file join $::results_dir $::pass_dir $stage.def]
 }
 
 proc block {} {

@@ -15,10 +15,11 @@ PLACE_DB     := $(BUILD)/3_place.odb
 
 .PHONY: views floorplan place check-floorplan check-floorplan-bad layout-images
 
-# run_stage,SCRIPT,LOG: one layout script, its log kept and its status passed on
+# run_stage,SCRIPT,LOG[,ENV]: one layout script, its log kept and its status
+# passed on
 define run_stage
 	@mkdir -p $(REPORTS) $(LOGS)
-	$(PNR) $(1) 2>&1 | tee $(LOGS)/$(2).log; test $${PIPESTATUS[0]} -eq 0
+	$(3) $(PNR) $(1) 2>&1 | tee $(LOGS)/$(2).log; test $${PIPESTATUS[0]} -eq 0
 endef
 
 # ----------------------------------------------------------------------------
@@ -94,6 +95,11 @@ check-floorplan-bad: $(PLACE_DB)
 # Clock tree, routing, finish and GDS
 # ----------------------------------------------------------------------------
 CTS_DB       := $(BUILD)/4_cts.odb
+FIRST_DIR    := $(BUILD)/first
+FIRST_ROUTE  := $(FIRST_DIR)/5_route.odb
+FIRST_FINAL  := $(FIRST_DIR)/6_final.odb
+FIRST_SPEF   := $(FIRST_DIR)/parasitics/6_final_ss.spef
+SKEW_DB      := $(BUILD)/4_skew.odb
 GRT_DB       := $(BUILD)/5_1_grt.odb
 ROUTE_DB     := $(BUILD)/5_route.odb
 FINAL_DB     := $(BUILD)/6_final.odb
@@ -108,9 +114,11 @@ GDS_LEFS     := $(PDK_CELLS)/techlef/sky130_fd_sc_hd__nom.tlef $(PDK_CELLS)/lef/
 STREAM       = python3 flow/gds.py --tech $(PLATFORM_DIR)/sky130hd.lyt \
                  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(CELL_GDS) $(SRAM_GDS))
 
-.PHONY: cts route finish gds eco layout-picture
+.PHONY: cts first-route skew route finish gds eco layout-picture
 
 cts: $(CTS_DB)
+first-route: $(FIRST_FINAL)
+skew: $(SKEW_DB)
 route: $(ROUTE_DB)
 finish: $(FINAL_DB)
 gds: $(FINAL_GDS)
@@ -122,17 +130,46 @@ PARASITICS    := $(foreach corner,ss tt ff,$(BUILD)/parasitics/6_final_$(corner)
 $(STAMPS)/cts.sha256: $(PLACE_DB) FORCE
 	$(call stamp,$(PLACE_DB) $(LATE_SETTINGS) flow/cts.tcl,$(PNR_VERSION) $(PNR))
 
-$(STAMPS)/route.sha256: $(CTS_DB) FORCE
-	$(call stamp,$(CTS_DB) $(LATE_SETTINGS) flow/route.tcl flow/trunks.tcl tools/route_hook.tcl tools/route_check.tcl,$(PNR_VERSION) $(PNR))
+ROUTE_SCRIPTS := flow/route.tcl flow/trunks.tcl tools/route_hook.tcl tools/route_check.tcl
+
+$(STAMPS)/first_route.sha256: $(CTS_DB) FORCE
+	$(call stamp,$(CTS_DB) $(LATE_SETTINGS) $(ROUTE_SCRIPTS),$(PNR_VERSION) $(PNR))
+
+$(STAMPS)/first_finish.sha256: $(FIRST_ROUTE) FORCE
+	$(call stamp,$(FIRST_ROUTE) $(LATE_SETTINGS) flow/finish.tcl tools/route_check.tcl,$(PNR_VERSION) $(PNR))
+
+$(STAMPS)/skew.sha256: $(FIRST_SPEF) FORCE
+	$(call stamp,$(CTS_DB) $(FIRST_FINAL) $(FIRST_SPEF) $(LATE_SETTINGS) flow/clock_skew.tcl flow/skew_cells.tcl,$(PNR_VERSION) $(PNR))
+
+$(STAMPS)/route.sha256: $(SKEW_DB) FORCE
+	$(call stamp,$(SKEW_DB) $(LATE_SETTINGS) $(ROUTE_SCRIPTS),$(PNR_VERSION) $(PNR))
 
 $(STAMPS)/finish.sha256: $(ROUTE_DB) FORCE
 	$(call stamp,$(ROUTE_DB) $(LATE_SETTINGS) flow/finish.tcl tools/route_check.tcl,$(PNR_VERSION) $(PNR))
 
 $(STAMPS)/eco.sha256: $(FINAL_DB) $(PARASITICS) FORCE
-	$(call stamp,$(FINAL_DB) $(LATE_SETTINGS) flow/eco.tcl flow/clock_skew.tcl flow/trunks.tcl,$(PNR_VERSION) $(PNR))
+	$(call stamp,$(FINAL_DB) $(LATE_SETTINGS) flow/eco.tcl flow/trunks.tcl,$(PNR_VERSION) $(PNR))
 
 $(CTS_DB): $(STAMPS)/cts.sha256
 	$(call run_stage,flow/cts.tcl,4_cts)
+
+# The first route and its finished layout, which the skew round reads at
+# ss, keep to a folder of their own; the final route starts from the tree
+# with the skew round's delay cells
+$(FIRST_ROUTE): $(STAMPS)/first_route.sha256
+	$(call run_stage,flow/route.tcl,5_route_first,IRX_ROUTE_PASS=first)
+
+$(FIRST_FINAL): $(STAMPS)/first_finish.sha256
+	$(call run_stage,flow/finish.tcl,6_final_first,IRX_ROUTE_PASS=first)
+
+$(FIRST_SPEF): $(FIRST_FINAL) checks/corner_session.tcl
+	@mkdir -p $(LOGS)
+	REPORT_CORNER=ss REPORT_DEF=$(FIRST_DIR)/6_final.def REPORT_SPEF_DIR=$(FIRST_DIR)/parasitics \
+	  $(CHECK_LAYOUT) checks/corner_session.tcl > $(LOGS)/extract_first_ss.log 2>&1
+
+$(SKEW_DB): $(STAMPS)/skew.sha256
+	$(call run_stage,flow/clock_skew.tcl,4_skew_plan)
+	$(call run_stage,flow/skew_cells.tcl,4_skew)
 
 $(ROUTE_DB): $(STAMPS)/route.sha256
 	$(call run_stage,flow/route.tcl,5_route)

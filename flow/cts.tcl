@@ -375,6 +375,7 @@ set root_width [[$db findMaster $clock_root_cell] getWidth]
 set level_shares {}
 set section_index 0
 set feed_index 0
+set line_cells [dict create]
 foreach side {west east} {
   set side_taps {}
   foreach tap $taps {
@@ -428,7 +429,81 @@ foreach side {west east} {
   puts [format "Clock %s side: root load %.3f pF; heaviest shares of a limit: section %.2f, feed %.2f, root %.2f" \
     $side $root_load $section_share $feed_share $root_share]
   lappend level_shares $section_share $feed_share $root_share
+  lappend line_cells $side [concat $side_taps $sections $feeds]
 }
+
+# ----------------------------------------------------------------------------
+# Trunk row
+# ----------------------------------------------------------------------------
+# Sections and feeds at the pin and the taps pulled towards it meet at one
+# point, and legalization would stack them over the neighbouring rows, where
+# their landings face each other one or two met3 tracks apart. Each side is
+# laid out along the trunk row instead, outwards from the pin, with room
+# between two cells for a trunk wire at the rule and its spacing on both
+# sides, clear of the fixed cells of the row. The cells then stay there
+# through every later legalization.
+create_ndr -name clock_trunk -width $trunk_width -spacing $trunk_spacing
+set trunk_rule [[block] findNonDefaultRule clock_trunk]
+set met3_rule [$trunk_rule getLayerRule [[ord::get_db_tech] findLayer met3]]
+set line_gap [expr {[$met3_rule getWidth] + 2 * [$met3_rule getSpacing]}]
+set line_gap [expr {(($line_gap + $site_step - 1) / $site_step) * $site_step}]
+set row_y [lindex [[lindex [dict get $line_cells east] 0 2] getLocation] 1]
+foreach row [[block] getRows] {
+  if {[lindex [$row getOrigin] 1] == $row_y} {
+    set row_orient [$row getOrient]
+  }
+}
+set fixed_spans {}
+foreach inst [[block] getInsts] {
+  set box [$inst getBBox]
+  if {[$inst isFixed] && [$box yMin] < $row_y + $row_step && [$box yMax] > $row_y} {
+    lappend fixed_spans [list [$box xMin] [$box xMax]]
+  }
+}
+set pad_step [expr {$clock_cell_padding * $site_step}]
+
+proc fixed_overlap {left right} {
+  foreach span $::fixed_spans {
+    lassign $span x1 x2
+    if {$left < $x2 && $right > $x1} {
+      return $span
+    }
+  }
+  return {}
+}
+
+set line_moved 0
+dict for {side cells} $line_cells {
+  set sign [expr {$side eq "west" ? -1 : 1}]
+  set edge [expr {$pin_x + $sign * $line_gap / 2}]
+  foreach cell [lsort -integer -index 0 [lmap cell $cells {list [distance $cell] [lindex $cell 2]}]] {
+    set inst [lindex $cell 1]
+    set width [[$inst getMaster] getWidth]
+    set left [lindex [$inst getLocation] 0]
+    if {$side eq "east"} {
+      set left [expr {max($left, $edge)}]
+      set left [expr {[$core xMin] + (($left - [$core xMin] + $site_step - 1) / $site_step) * $site_step}]
+      while {[llength [set span [fixed_overlap [expr {$left - $pad_step}] [expr {$left + $width + $pad_step}]]]]} {
+        set left [expr {[lindex $span 1] + $pad_step}]
+      }
+      set edge [expr {$left + $width + $line_gap}]
+    } else {
+      set left [expr {min($left, $edge - $width)}]
+      set left [expr {[$core xMin] + (($left - [$core xMin]) / $site_step) * $site_step}]
+      while {[llength [set span [fixed_overlap [expr {$left - $pad_step}] [expr {$left + $width + $pad_step}]]]]} {
+        set left [expr {[lindex $span 0] - $pad_step - $width}]
+      }
+      set edge [expr {$left - $line_gap}]
+    }
+    if {$left != [lindex [$inst getLocation] 0]} {
+      incr line_moved
+    }
+    $inst setOrient $row_orient
+    $inst setLocation $left $row_y
+    $inst setPlacementStatus FIRM
+  }
+}
+puts "Trunk row cells moved apart: $line_moved, gap [format %.2f [expr {$line_gap / double($dbu)}]] um"
 
 # Supplies of the new cells, then legal places apart from each other
 global_connect
@@ -458,7 +533,6 @@ detailed_placement
 # pin; a clock gate counts as a stage of the tree. Trunks get double width
 # and spacing, and global routing keeps them on met3 and met4 through the
 # clock layer range.
-create_ndr -name clock_trunk -width $trunk_width -spacing $trunk_spacing
 set trunk_nets {}
 foreach port [concat [list $core_clock_port] $local_clock_ports] {
   set pending [list [[[block] findBTerm $port] getNet]]

@@ -171,8 +171,68 @@ proc widen_trunk_wire {net layers shapes {spots {}}} {
     }
     lappend result $shape
   }
-  write_wire_shapes $net $result
+  write_wire_shapes $net [concat $result [notch_patches $result $layers $ndr]]
   return $widened
+}
+
+# Two pieces of one net on neighbouring tracks, each legal at the default
+# width, leave a gap narrower than the least spacing once both are widened,
+# as at a met4 column that drops to met3 on two tracks or a jog beside a
+# landing. Such gaps are filled with patches, found by closing each trunk
+# layer's shapes of the net over the least spacing.
+proc notch_patches {shapes layers ndr} {
+  set patches {}
+  foreach name $layers {
+    set layer [[ord::get_db_tech] findLayer $name]
+    set sets {}
+    set points {}
+    foreach shape $shapes {
+      switch [lindex $shape 0] {
+        segment {
+          lassign $shape kind shape_layer rule x1 y1 x2 y2
+          if {$shape_layer ne $layer} {
+            continue
+          }
+          set half [expr {($rule eq "" || $rule eq "NULL" ? [$layer getWidth] : [$rule getWidth]) / 2}]
+          lappend sets [odb::newSetFromRect [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
+            [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]]
+          lappend points [list $x1 $y1] [list $x2 $y2]
+        }
+        via {
+          lassign $shape kind via opcode x y
+          foreach box [$via getBoxes] {
+            if {[$box getTechLayer] eq $layer} {
+              lappend sets [odb::newSetFromRect [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+              lappend points [list $x $y]
+            }
+          }
+        }
+        rect {
+          lassign $shape kind shape_layer x y dx1 dy1 dx2 dy2
+          if {$shape_layer eq $layer} {
+            lappend sets [odb::newSetFromRect [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+          }
+        }
+      }
+    }
+    if {![llength $points]} {
+      continue
+    }
+    set wire [odb::orSets $sets]
+    set half_spacing [expr {([least_spacing $layer [$ndr getLayerRule $layer]] + 1) / 2}]
+    set closed [odb::shrinkSet [odb::bloatSet $wire $half_spacing] $half_spacing]
+    foreach rect [odb::getRectangles [odb::subtractSet $closed $wire]] {
+      set cx [expr {([$rect xMin] + [$rect xMax]) / 2}]
+      set cy [expr {([$rect yMin] + [$rect yMax]) / 2}]
+      set anchor [lindex [lsort -integer -index 2 [lmap point $points {
+        list {*}$point [expr {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy)}]}]] 0]
+      lassign $anchor x y
+      lappend patches [list rect $layer $x $y [expr {[$rect xMin] - $x}] [expr {[$rect yMin] - $y}] \
+        [expr {[$rect xMax] - $x}] [expr {[$rect yMax] - $y}]]
+    }
+  }
+  return $patches
 }
 
 # Violations of a DRC report by net name, as spots of layer and box
@@ -369,12 +429,16 @@ proc bring_back {nets} {
   }
 }
 
-proc extra_spacing {layer rule} {
+proc least_spacing {layer rule} {
   set spacing [$layer getSpacing]
   if {$spacing <= 0} {
     set spacing [expr {[$rule getSpacing] / 2}]
   }
-  expr {[$rule getSpacing] - $spacing}
+  return $spacing
+}
+
+proc extra_spacing {layer rule} {
+  expr {[$rule getSpacing] - [least_spacing $layer $rule]}
 }
 
 proc hold_trunks {trunks layers} {
@@ -710,6 +774,17 @@ proc draw_trunk_access {trunks landing_length} {
   return [list $stacks $missed]
 }
 
+# The router keeps only the least spacing from the terminal of another net
+# and writes its wire there at the default width, which the widening cannot
+# undo. The terminal is therefore the landing grown by the rule's extra
+# spacing, so that other trunks keep the double spacing from the landing.
+proc landing_reach {landing net} {
+  set met3 [[ord::get_db_tech] findLayer met3]
+  set grow [extra_spacing $met3 [[$net getNonDefaultRule] getLayerRule $met3]]
+  lassign $landing x1 y1 x2 y2
+  list [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]
+}
+
 # The router takes a net's own special wire for an obstruction and rips up
 # a wire that leaves pins open, so while the trunks are routed each landing
 # stands in for its pin as a terminal of the net on met3. Trunk cells and
@@ -736,7 +811,7 @@ proc open_trunk_access {trunks stacks} {
       $bterm setIoType INPUT
       $bterm setSigType CLOCK
       set bpin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $bpin $met3 {*}$landing
+      odb::dbBox_create $bpin $met3 {*}[landing_reach $landing $net]
       $bpin setPlacementStatus PLACED
       lappend terminals [list $iterm $net $bterm]
     }
@@ -770,7 +845,7 @@ proc close_trunk_access {access stacks} {
     foreach entry $entries {
       lassign $entry iterm landing stack centre
       lappend shapes {*}$stack
-      set shapes [join_landing $shapes $landing $centre [$net getNonDefaultRule]]
+      set shapes [join_landing $shapes [landing_reach $landing $net] $centre [$net getNonDefaultRule]]
     }
     write_wire_shapes $net $shapes
   }

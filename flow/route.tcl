@@ -82,7 +82,12 @@ puts "Trunk pins with drawn stacks: [tcl::mathop::+ {*}[lmap entries [dict value
 # accesses that still leave their cells are only counted.
 set aside [set_aside_all_but $trunk_nets]
 set access [open_trunk_access $trunk_nets $stacks]
+set fence [supply_fence $trunk_nets $trunk_layers $stacks]
+puts "Obstructions round the supply shapes on the trunk layers: [llength $fence]"
 detailed_route -output_drc [file join $reports_dir trunk_drc.rpt] -verbose 1 {*}$trunk_route_options
+foreach obstruction $fence {
+  odb::dbObstruction_destroy $obstruction
+}
 close_trunk_access $access $stacks
 set faults {}
 foreach net $trunk_nets {

@@ -576,9 +576,9 @@ proc nearest_gap {store layer rect owner} {
   return $gap
 }
 
-# Supply shapes on the stack layers, vias of the grid included
-proc supply_shapes {store layers} {
-  upvar $store shapes
+# Supply shapes on the given layers, vias of the grid included, by layer
+proc supply_rects {layers} {
+  set rects [dict create]
   foreach net [[block] getNets] {
     if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} {
       continue
@@ -594,16 +594,63 @@ proc supply_shapes {store layers} {
           foreach box [$via getBoxes] {
             set name [[$box getTechLayer] getName]
             if {$name in $layers} {
-              add_shape shapes $name [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]] supply
+              dict lappend rects $name [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
             }
           }
         } elseif {[[$sbox getTechLayer] getName] in $layers} {
-          add_shape shapes [[$sbox getTechLayer] getName] [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] supply
+          dict lappend rects [[$sbox getTechLayer] getName] [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
         }
       }
     }
   }
+  return $rects
+}
+
+proc supply_shapes {store layers} {
+  upvar $store shapes
+  dict for {name rects} [supply_rects $layers] {
+    foreach rect $rects {
+      add_shape shapes $name $rect supply
+    }
+  }
+}
+
+# The router keeps only the least spacing from fixed supply wires and
+# writes a trunk at the default width beside them. While the trunks are
+# routed, the supply shapes on the trunk layers are covered by obstructions
+# grown by the rule's extra spacing, clear of the landings.
+proc supply_fence {trunks layers stacks} {
+  set ndr [[lindex $trunks 0] getNonDefaultRule]
+  set landings {}
+  foreach entries [dict values $stacks] {
+    foreach entry $entries {
+      lappend landings [lindex $entry 1]
+    }
+  }
+  set obstructions {}
+  dict for {name rects} [supply_rects $layers] {
+    set layer [[ord::get_db_tech] findLayer $name]
+    set rule [$ndr getLayerRule $layer]
+    set grow [extra_spacing $layer $rule]
+    set sets [lmap rect $rects {
+      lassign $rect x1 y1 x2 y2
+      odb::newSetFromRect [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]
+    }]
+    set region [odb::orSets $sets]
+    if {$name eq "met3"} {
+      set clear [expr {[least_spacing $layer $rule] + [$layer getWidth]}]
+      set kept [lmap landing $landings {
+        lassign $landing x1 y1 x2 y2
+        odb::newSetFromRect [expr {$x1 - $clear}] [expr {$y1 - $clear}] [expr {$x2 + $clear}] [expr {$y2 + $clear}]
+      }]
+      set region [odb::subtractSet $region [odb::orSets $kept]]
+    }
+    foreach rect [odb::getRectangles $region] {
+      lappend obstructions [odb::dbObstruction_create [block] $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  return $obstructions
 }
 
 proc covered {region x1 y1 x2 y2} {

@@ -77,50 +77,70 @@ save_stage 5_1_grt
 lassign [draw_trunk_access $trunk_nets $trunk_landing_length] stacks missed
 puts "Trunk pins with drawn stacks: [tcl::mathop::+ {*}[lmap entries [dict values $stacks] {llength $entries}]], without: [llength $missed] $missed"
 
-# The trunks are routed first and alone, every other net set aside. A
-# second route of the trunks would rip up the joined stacks, so the pin
-# accesses that still leave their cells are only counted.
+# The trunks are routed first and alone, every other net set aside, and
+# pin accesses that still leave their cells are counted. Pieces at the
+# default width are widened to the rule, and left narrow where the wider
+# piece would break a spacing rule.
 set aside [set_aside_all_but $trunk_nets]
-set access [open_trunk_access $trunk_nets $stacks]
-set fence [supply_fence $trunk_nets $trunk_layers $stacks]
-puts "Obstructions round the supply shapes on the trunk layers: [llength $fence]"
-detailed_route -output_drc [file join $reports_dir trunk_drc.rpt] -verbose 1 {*}$trunk_route_options
-foreach obstruction $fence {
-  odb::dbObstruction_destroy $obstruction
-}
-close_trunk_access $access $stacks
-set faults {}
-foreach net $trunk_nets {
-  lappend faults {*}[access_faults $net $trunk_layers]
-}
-puts "Trunk pin accesses outside the cells: [llength $faults]"
-
-# Pieces at the default width are widened to the rule, and left narrow
-# where the wider piece would break a spacing rule
-set routed [dict create]
-set widened [dict create]
-foreach net $trunk_nets {
-  set name [string map {\\ {}} [$net getName]]
-  dict set routed $name [wire_shapes $net]
-  dict set widened $name [widen_trunk_wire $net $trunk_layers [dict get $routed $name]]
-}
 set check_file [file join $reports_dir trunk_check.rpt]
-set spots [dict create]
-for {set pass 0} {$pass < $trunk_widen_passes} {incr pass} {
-  check_routes $check_file
-  set found [violation_spots $check_file]
-  if {![dict size $found]} {
-    break
+set closed {}
+for {set round 1} {1} {incr round} {
+  set access [open_trunk_access $trunk_nets $stacks]
+  set fence [supply_fence $trunk_nets $trunk_layers $stacks]
+  puts "Obstructions round the supply shapes on the trunk layers: [llength $fence]"
+  detailed_route -output_drc [file join $reports_dir trunk_drc.rpt] -verbose 1 {*}$trunk_route_options
+  foreach obstruction $fence {
+    odb::dbObstruction_destroy $obstruction
   }
-  dict for {name places} $found {
-    dict lappend spots $name {*}$places
+  close_trunk_access $access $stacks
+  set faults {}
+  foreach net $trunk_nets {
+    lappend faults {*}[access_faults $net $trunk_layers]
   }
+  puts "Trunk pin accesses outside the cells, route $round: [llength $faults]"
+
+  set routed [dict create]
+  set widened [dict create]
   foreach net $trunk_nets {
     set name [string map {\\ {}} [$net getName]]
-    if {[dict exists $spots $name]} {
-      dict set widened $name [widen_trunk_wire $net $trunk_layers [dict get $routed $name] [dict get $spots $name]]
+    dict set routed $name [wire_shapes $net]
+    dict set widened $name [widen_trunk_wire $net $trunk_layers [dict get $routed $name]]
+  }
+  set spots [dict create]
+  for {set pass 0} {$pass < $trunk_widen_passes} {incr pass} {
+    check_routes $check_file
+    set found [violation_spots $check_file]
+    if {![dict size $found]} {
+      break
+    }
+    dict for {name places} $found {
+      dict lappend spots $name {*}$places
+    }
+    foreach net $trunk_nets {
+      set name [string map {\\ {}} [$net getName]]
+      if {[dict exists $spots $name]} {
+        dict set widened $name [widen_trunk_wire $net $trunk_layers [dict get $routed $name] [dict get $spots $name]]
+      }
     }
   }
+  puts "Trunk nets with pieces left narrow, route $round: [dict size $spots]"
+  if {![dict size $spots] || $round == $trunk_route_rounds} {
+    break
+  }
+
+  # Two trunks that the router brought too close for the rule are kept
+  # from that place in the next route by an obstruction on its layer
+  set more [close_spots $spots $trunk_layers $stacks]
+  puts "Places closed to the next trunk route: [llength $more]"
+  lappend closed {*}$more
+  foreach net $trunk_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+foreach obstruction $closed {
+  odb::dbObstruction_destroy $obstruction
 }
 puts "Trunk pieces widened to the rule: [tcl::mathop::+ {*}[dict values $widened]]"
 check_routes $check_file

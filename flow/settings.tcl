@@ -342,6 +342,9 @@ set eco_access_layers      {met1 met2}
 set eco_fence_ring         1.5
 set eco_access_rounds      1
 set trunk_widen_passes     3
+# A second trunk route, with the places where widened trunks met closed,
+# where pieces are left narrow after the first
+set trunk_route_rounds     2
 set antenna_margin         30
 set antenna_diode          sky130_fd_sc_hd__diode_2
 set antenna_rounds         3

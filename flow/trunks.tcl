@@ -653,6 +653,37 @@ proc supply_fence {trunks layers stacks} {
   return $obstructions
 }
 
+# Obstructions over the spots where widened trunks broke a spacing rule,
+# on the trunk layers, clear of the landings
+proc close_spots {spots layers stacks} {
+  set landings {}
+  foreach entries [dict values $stacks] {
+    foreach entry $entries {
+      lappend landings [lindex $entry 1]
+    }
+  }
+  set obstructions {}
+  foreach places [dict values $spots] {
+    foreach place $places {
+      lassign $place name x1 y1 x2 y2
+      if {$name ni $layers} {
+        continue
+      }
+      set clear 1
+      foreach landing $landings {
+        lassign $landing lx1 ly1 lx2 ly2
+        if {$name eq "met3" && $x1 <= $lx2 && $x2 >= $lx1 && $y1 <= $ly2 && $y2 >= $ly1} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        lappend obstructions [odb::dbObstruction_create [block] [[ord::get_db_tech] findLayer $name] $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+  return $obstructions
+}
+
 proc covered {region x1 y1 x2 y2} {
   expr {![llength [odb::getRectangles [odb::subtractSet [odb::newSetFromRect $x1 $y1 $x2 $y2] $region]]]}
 }

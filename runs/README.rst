@@ -89,6 +89,20 @@ the stage that gives the figure. Each run has a record in this folder.
 +-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
 | r17 | release 1.2, commit 428b99f   | sign-off    | +0.448   | 0        | +0.060   | 2,243    | 0   | 62,081 cells, 49.0%    |
 +-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r18 | T1, skew round before route   | ECO round   | +0.452   | 0        | +0.077   | 2,467    | -   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r18 | routing order, a6d7852        | sign-off    | +0.452   | 0        | +0.077   | 2,467    | -   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r19 | H1 to H3, trunk pieces        | final       | -        | -        | -        | -        | -   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r19 | T2, trunk row and patches     | ECO round   | +0.165   | 0        | +0.080   | 2,861    | -   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r19 | T3, supply fence              | ECO round   | +0.335   | 0        | +0.083   | 2,244    | -   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r19 | T4, landings along the row    | final       | -        | -        | -        | 2,244    | -   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r19 | T5, second trunk route        | final       | -        | -        | -        | 2,244    | -   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
 
 Synthesis slack is timed with ideal clocks and with high-fanout nets still
 unbuffered, so it is far more pessimistic than a layout figure. The global

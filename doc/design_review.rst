@@ -585,3 +585,48 @@ are listed below with the runs that cover them.
 | E6   | Global routing overflows on every        | Stays listed with its figure. No change  | r10, r17    | open        |
 |      | placement tried (r10, three attempts).   | of this round aimed at it.               |             |             |
 +------+------------------------------------------+------------------------------------------+-------------+-------------+
+
+7. Closure review of release 1.3
+================================
+
+Release 1.2 closed the core-clock skew but left 40 trunk wires off the rule,
+34 of them on the nets that its skew round routed after every other net.
+Release 1.3 moved the skew round ahead of the final route and took up the
+narrow pieces of the routing stage by their kind. The items are listed
+below with the runs that cover them.
+
++------+------------------------------------------+------------------------------------------+-------------+-------------+
+| ID   | Finding                                  | Action                                   | Runs        | Disposition |
++======+==========================================+==========================================+=============+=============+
+| F1   | The skew round's delay nets and the      | Routing order: the block is routed once, | r18, r20    | taken       |
+|      | branches they join were routed among the | the skew round reads that layout at ss,  |             |             |
+|      | fixed wires of the other nets and missed | its delay buffers are built into the     |             |             |
+|      | the drawn pin access (34 of 40 wires     | tree-stage database, and the block is    |             |             |
+|      | off in r17).                             | routed again from there (section 11.3    |             |             |
+|      |                                          | and 11.4 of the design specification).   |             |             |
++------+------------------------------------------+------------------------------------------+-------------+-------------+
+| F2   | The sections, feeds and taps at the pin  | Trunk row: those cells laid out along    | r19, r20    | taken       |
+|      | were stacked by legalization over six    | the row outwards from the pin, 1.84 um   |             |             |
+|      | rows, with landings one or two tracks    | apart (trunk width plus twice its        |             |             |
+|      | apart.                                   | spacing, on the site grid), and fixed.   |             |             |
++------+------------------------------------------+------------------------------------------+-------------+-------------+
+| F3   | The router keeps only the least spacing  | Landing terminals grown by the rule's    | r19, r20    | taken       |
+|      | from another net's terminal and from     | extra spacing and obstructions over the  |             |             |
+|      | fixed supply wires, and writes the trunk | supply shapes on met3 and met4 while the |             |             |
+|      | there at the default width.              | trunks are routed.                       |             |             |
++------+------------------------------------------+------------------------------------------+-------------+-------------+
+| F4   | Widened pieces of one net left gaps      | Notch patches after widening. The        | r18, r19,   | taken       |
+|      | under the least spacing, which the       | sign-off routing check failed on nine    | r20         |             |
+|      | router's check passes and the sign-off   | such markers in r18.                     |             |             |
+|      | command's routing check does not.        |                                          |             |             |
++------+------------------------------------------+------------------------------------------+-------------+-------------+
+| F5   | Two trunks can still meet end to end on  | Second trunk route with the places where | r19, r20    | taken       |
+|      | one track inside a trunk cell.           | widened pieces met closed.               |             |             |
++------+------------------------------------------+------------------------------------------+-------------+-------------+
+| F6   | The second route moves arrivals against  | No second skew pass. The 0.10 ns that    | r18, r20    | noted       |
+|      | the plan (r18: latest +0.018 ns,         | the target keeps from the limit covers   |             |             |
+|      | earliest -0.033 ns).                     | it.                                      |             |             |
++------+------------------------------------------+------------------------------------------+-------------+-------------+
+| F7   | Global routing overflows on every        | Stays listed with its figure. No change  | r10, r20    | open        |
+|      | placement tried.                         | of this round aimed at it.               |             |             |
++------+------------------------------------------+------------------------------------------+-------------+-------------+

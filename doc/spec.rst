@@ -945,8 +945,9 @@ and every SRAM clock pin is reached through six cells of the tree: a root at
 the pin, a feed, a section driver, a tap, a branch and a leaf. The feed is a
 buffer and the other four cells above the leaf invert, so the registers see
 the rising edge of the pin. Leaves whose sinks the routed tree leaves early
-get one clock delay buffer on their input in the ECO round (section 11.3), so
-their sinks are reached through seven cells. Every clock net above the
+get one clock delay buffer on their input from the skew round, which is
+built into the tree before the final route (section 11.3), so their sinks
+are reached through seven cells. Every clock net above the
 leaves is a trunk, the nets of the delay buffers included. Its routed wires
 run on met3 (east to west) and met4 (north to south) only, at double width
 and double spacing. Only the via stacks down to cell pins, inside each
@@ -974,7 +975,8 @@ rule, on routes about a quarter longer than the spanning estimate) and
 0.17 fF a micron on leaf wire. Every level also keeps to the fanout limit of
 16.
 
-The counts of the built tree are those of the release run r12.
+The counts of the built tree are those of the release runs r12 and r20,
+which built the same counts.
 
 +----------+--------------------------+-------+--------------+------------+----------------------------------+
 | Level    | Cell                     | Count | Fanout       | Load limit | Placement                        |
@@ -1015,7 +1017,15 @@ it could still drive. Taps drive met4 ribs to their branches. Root, feed,
 section and tap cells stand in the row under the met3 trunk line, so that
 the trunk reaches each of their pins by a via stack inside the cell's
 outline, and every trunk cell keeps two free sites on each side, so that its
-via stacks and pin access stay inside its own outline. Taps and branches
+via stacks and pin access stay inside its own outline. Near the pin many of
+them meet at one point, and legalization would stack them over the
+neighbouring rows, where their landings faced each other one or two met3
+tracks apart. The sections, feeds and taps of each side are therefore laid
+out along the trunk row, outwards from the pin and clear of its fixed cells,
+each at least 1.84 um from the next. That gap holds a trunk wire at the
+rule's width (0.60 um) with the rule's spacing (0.60 um) on both sides,
+rounded up to the 0.46 um site grid. The cells are then fixed for every
+later legalization. Taps and branches
 group the cells below them by halving a group across its longer side until
 the group is within the level's fanout and load limits, and stand at the
 centre of the group. The cells of the tree get their supply connections as
@@ -1069,32 +1079,36 @@ The structure alone cannot hold the limit. Routing moves single arrivals by
 about 0.1 ns against the estimates, and the earliest sinks (gated and free
 registers of the response builder and the egress FIFO near the pin) sit
 behind leaves with 16 registers that the slew bounds keep from being made
-weaker. In r12 the routed tree read 0.629 ns of skew at ss. The ECO round
-therefore balances the early end on the routed block, with the customary
-delay cells in front of early leaves:
+weaker. In r12 the routed tree read 0.629 ns of skew at ss. The skew round
+therefore balances the early end on a routed layout, with the customary
+delay cells in front of early leaves, and builds them into the tree before
+the block is routed for good:
 
-- The late rising arrivals at ss are read on the extracted parasitics of the
-  finished layout, derates applied, at every register and SRAM clock pin.
+- The block is routed once from the tree-stage database and finished. The
+  late rising arrivals at ss are read on the extracted parasitics of that
+  first layout, derates applied, at every register and SRAM clock pin.
 - Each cell that drives a sink more than 0.50 ns before the latest gets a
-  delay buffer on its clock input, placed in a free site beside it. The
-  buffer is the smallest of ``clkdlybuf4s15_2``, ``clkdlybuf4s18_2``,
-  ``clkdlybuf4s25_2``, ``clkdlybuf4s25_1``, ``clkdlybuf4s50_2`` and
-  ``clkdlybuf4s50_1`` that lifts the cell's earliest sink to 0.50 ns before
-  the latest, as long as its latest sink stays 0.05 ns short of the latest of
-  the core, and otherwise the largest that keeps to that. The single-drive
-  s15 and s18 cells are on the kit's list of cells kept out of use.
+  delay buffer on its clock input. The buffer is the smallest of
+  ``clkdlybuf4s15_2``, ``clkdlybuf4s18_2``, ``clkdlybuf4s25_2``,
+  ``clkdlybuf4s25_1``, ``clkdlybuf4s50_2`` and ``clkdlybuf4s50_1`` that lifts
+  the cell's earliest sink to 0.50 ns before the latest, as long as its latest
+  sink stays 0.05 ns short of the latest of the core, and otherwise the
+  largest that keeps to that. The single-drive s15 and s18 cells are on the
+  kit's list of cells kept out of use.
 - The pass repeats up to three times, because a delay buffer's input is
   lighter than the leaf it feeds and so brings the other leaves of its
   branch earlier.
-- The new nets are trunks. They and the branch nets they join are routed
-  first and alone under the trunk rule, from via stacks drawn in each cell,
-  before the rest of the ECO's nets. While the new cells are legalized, the
-  rows under met3 trunk wire near them are blocked, since a cell there
-  leaves its own trunk no way up from its pins, and signal wires over a new
-  cell are routed again.
+- The chosen buffers are written as a plan (the cell each one drives, its
+  clock input and the buffer's cell) and built into the tree-stage database,
+  each legalized beside the cell it drives while every other cell stays in
+  place. The first layout is then discarded, and the block is routed again
+  from that database, so the new nets are trunks like every other and take
+  the trunk route of section 11.4.
 
 The target of 0.50 ns leaves 0.10 ns of the limit for the new wires, the
-extraction of the final layout and the other corners. Each delay buffer
+arrivals that the second route moves, and the other corners. The count of
+passes is fixed, and no pass runs on the final layout, because a delay cell
+added there would have to be routed among fixed wires. Each delay buffer
 gives its sinks the same delay, so the registers of one leaf stay together.
 Delay buffers that stand in for a leaf buffer remain part of the first step.
 The delay cell report lists every new cell with its delay, output slew and
@@ -1111,11 +1125,46 @@ the tree stage and not at sign-off. The skew on the estimates is reported
 against 0.52 ns but does not stop the build. Timing repair follows the
 balance.
 
-11.4 Figures
+11.4 Routing order
+------------------
+
+The block is routed twice from the tree stage, first from the tree alone and
+then from the tree with the skew round's delay buffers (section 11.3), with
+the same steps each time:
+
+1. Every net is routed globally, and slew, capacitance, setup and hold are
+   repaired on the global routes (hold with a margin of 0.1 ns), followed by
+   antenna repair.
+2. A via stack is drawn inside every trunk cell from each clock pin up to a
+   met3 landing 1.0 um long, kept clear of the supply shapes and the other
+   stacks by the trunk rule.
+3. The trunk nets are routed first and alone, every other signal net set
+   aside, each held to met3 and met4 on the trunk rule. The router keeps only
+   the least spacing from the terminal of another net and from fixed wires,
+   and writes its wire there at the default width. While the trunks are
+   routed, each landing therefore stands in for its pin grown by the rule's
+   extra spacing (0.30 um), and the supply shapes on met3 and met4 are
+   covered by obstructions grown by the same amount.
+4. Pieces at the default width are widened to the rule, and are left narrow
+   only where the wider piece breaks a spacing rule in the router's check,
+   in up to three passes. A gap narrower than the least spacing between two
+   widened pieces of one net, as where a met4 rib drops to met3 on two
+   tracks, is filled with a patch.
+5. The trunks are held as fixed wires while every other net is routed and
+   antennas are repaired, and are released for the router's final check.
+
+The ECO round then repairs what the final route leaves, on the extracted
+parasitics of every corner in both sign-off modes. A trunk net that it
+changes is routed again first and alone, from the router's own pin access
+with one round of obstruction rings round cells whose access left their
+outline, since drawn stacks joined badly among the fixed wires of the other
+nets.
+
+11.5 Figures
 ------------
 
 The figures below are from the own clock report on the final layout of the
-release run r17 after the ECO round, with parasitics extracted at each
+release run r20 after the ECO round, with parasitics extracted at each
 corner. The slow corner carries the aging derate (1.134 late on cells, 1.05
 on nets). Every corner is within the limits.
 
@@ -1123,38 +1172,39 @@ on nets). Every corner is within the limits.
 | Corner | Insertion (ns) | Skew (ns) | Clock pin slew  | Worst clock slew  | Setup WNS (ns)  | Hold WNS (ns)  |
 |        |                |           | (ns)            | (ns)              |                 |                |
 +========+================+===========+=================+===================+=================+================+
-| ss     | 2.691 to 3.195 |     0.504 |           0.261 |             0.409 |           0.448 |          0.418 |
+| ss     | 2.702 to 3.226 |     0.524 |           0.236 |             0.424 |           0.142 |          0.419 |
 +--------+----------------+-----------+-----------------+-------------------+-----------------+----------------+
-| tt     | 1.490 to 1.814 |     0.324 |           0.149 |             0.245 |           3.211 |          0.149 |
+| tt     | 1.473 to 1.835 |     0.362 |           0.136 |             0.261 |           3.213 |          0.181 |
 +--------+----------------+-----------+-----------------+-------------------+-----------------+----------------+
-| ff     | 0.998 to 1.235 |     0.237 |           0.103 |             0.179 |           4.030 |          0.060 |
+| ff     | 0.984 to 1.248 |     0.264 |           0.094 |             0.186 |           4.039 |          0.082 |
 +--------+----------------+-----------+-----------------+-------------------+-----------------+----------------+
 
-The skew round of r17 gave 92 cells a ``clkdlybuf4s18_2`` in three passes,
-which lifted the earliest sink at ss from 2.584 to 2.688 ns on the finished
-layout's parasitics, against a latest of 3.196 ns (0.508 ns of skew before
-the new wires were routed). The delay cell report gives the figures below
-for the 92 cells, which clock 688 sinks. Hold is the worst slack of the
-1,413 endpoints that those sinks capture, and the report on each cell is in
-``runs/r17_reports/``.
+The skew round of r20 read 0.622 ns of skew at ss on the first layout (2.594
+to 3.216 ns) and gave 50 cells a ``clkdlybuf4s18_2`` in two passes, which
+lifted the earliest sink to 2.719 ns on that layout's parasitics (0.498 ns
+of skew before the new wires were routed). The final route moved the
+latest sink to 3.226 ns and the earliest to 2.702 ns. The delay cell report
+gives the figures below for the 50 cells, which clock 426 sinks. Hold is the
+worst slack of the 907 endpoints that those sinks capture, and the report on
+each cell is in ``runs/r20_reports/``.
 
 +--------+-------------------+-------------------+---------------------------+
 | Corner | Delay (ns)        | Output slew (ns)  | Hold behind them (ns)     |
 +========+===================+===================+===========================+
-| ss     | 0.423 to 0.492    | 0.088 at most     | +0.421                    |
+| ss     | 0.420 to 0.471    | 0.071 at most     | +0.491                    |
 +--------+-------------------+-------------------+---------------------------+
-| tt     | 0.240 to 0.272    | 0.056 at most     | +0.149                    |
+| tt     | 0.237 to 0.261    | 0.046 at most     | +0.181                    |
 +--------+-------------------+-------------------+---------------------------+
-| ff     | 0.151 to 0.173    | 0.040 at most     | +0.060                    |
+| ff     | 0.151 to 0.166    | 0.033 at most     | +0.082                    |
 +--------+-------------------+-------------------+---------------------------+
 
-Skew at ss was 0.629 ns in r12, before the skew round existed. The
-five-level tree of release 1.0 read 2.405 to 3.146 ns of insertion,
-0.741 ns of skew and 0.592 ns of worst clock slew at ss in r09, and 0.520 ns
-and 0.494 ns on the placement of r06. The stages of the latest register's
-clock path at ss in r12 are listed below, with the arrival of the clock
-edge at the input of the next stage. The pin's driver is the ``buf_4`` of
-the port constraints.
+Skew at ss was 0.629 ns in r12, before the skew round existed, and 0.504 ns
+in r17, with the skew round in the ECO round. The five-level tree of release
+1.0 read 2.405 to 3.146 ns of insertion, 0.741 ns of skew and 0.592 ns of
+worst clock slew at ss in r09, and 0.520 ns and 0.494 ns on the placement of
+r06. The stages of the latest register's clock path at ss in r12 are listed
+below, with the arrival of the clock edge at the input of the next stage.
+The pin's driver is the ``buf_4`` of the port constraints.
 
 +--------------------------------+-----------------+------------+
 | Stage                          | Arrival (ns)    | Slew (ns)  |
@@ -1174,13 +1224,13 @@ the port constraints.
 | leaf (``sdlclkp_4``)           |           3.178 |      0.175 |
 +--------------------------------+-----------------+------------+
 
-The latest register left 0.32 ns of the 3.5 ns limit in r12 and 0.31 ns in
-r17. The latest sinks are registers of bank 2 behind cells at full strength
-and full load. The earliest were gated and free registers of the response
-builder and the egress FIFO near the pin, whose cells the slew bounds keep
-from being made weaker, and they are the sinks that the skew round delays.
-About 950 sinks arrive within 0.1 ns of the latest, so no single cell of the
-tree moves the skew (run record r11).
+The latest register left 0.32 ns of the 3.5 ns limit in r12, 0.31 ns in r17
+and 0.27 ns in r20. The latest sinks are registers of bank 2 behind cells at
+full strength and full load. The earliest were gated and free registers of
+the response builder and the egress FIFO near the pin, whose cells the slew
+bounds keep from being made weaker, and they are the sinks that the skew
+round delays. About 950 sinks arrive within 0.1 ns of the latest, so no
+single cell of the tree moves the skew (run record r11).
 
 The link and APB trees are local to their regions, are built by the tree
 builder from their pins and follow the same trunk rule.
@@ -1402,9 +1452,9 @@ The planned responses to the known risks are listed below.
 | gap in a response.                             | reads and writes at a bank. The case with fabric   |
 |                                                | traffic is a limit at the interface (held_bank).   |
 +------------------------------------------------+----------------------------------------------------+
-| Core-clock insertion delay against 3.5 ns, on  | Five equal stages from the centre (section 11),    |
-| a 5.6 mm strip.                                | 2.41 to 3.15 ns at ss in r09 (release 1.0). Skew   |
-|                                                | and slew at ss remain open behind the east root.   |
+| Core-clock insertion delay against 3.5 ns, on  | Six levels from the centre and the skew round      |
+| a 5.6 mm strip.                                | (section 11), 2.70 to 3.23 ns at ss in r20, with   |
+|                                                | 0.524 ns of skew and 0.424 ns of clock slew.       |
 +------------------------------------------------+----------------------------------------------------+
 | Every macro has used port 1 pins on its north  | A corridor of 22.00 um over the whole row, and a   |
 | face.                                          | floorplan check that fails a used pin face closer  |

@@ -103,6 +103,8 @@ the stage that gives the figure. Each run has a record in this folder.
 +-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
 | r19 | T5, second trunk route        | final       | -        | -        | -        | 2,244    | -   | -                      |
 +-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r20 | release 1.3, commit 3eb09a1   | sign-off    | +0.142   | 0        | +0.082   | 2,244    | 0   | 61,820 cells, 49.3%    |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
 
 Synthesis slack is timed with ideal clocks and with high-fanout nets still
 unbuffered, so it is far more pessimistic than a layout figure. The global
@@ -121,7 +123,12 @@ the stages after it, on databases of the base of r14, so their overflow is
 that of the routing stage they used, and their WNS and hold come from the own
 clock report on the final layout, one corner a session. S2 and S3 stopped in
 the ECO round's trunk route, and the hold of S5 was not read.
-``signoff.csv`` holds the main figures of the release run r17, written by
+The trials of r18 and r19 ran on databases of r17's placement, and r18's
+own sign-off run has its WNS and hold from the own clock report on its
+layout, which T1 built byte for byte. H1 to H3 kept no timing figures, and
+T4 and T5 stopped after the finishing stage. The utilization of r20 is read
+at the ECO round's last legalization (49.3%, the same as r17 by that count).
+``signoff.csv`` holds the main figures of the release run r20, written by
 the sign-off command under ``SIGNOFF_FLAGS=--record``, against which every
 later whole run is compared. r13 reran only the ECO round and the steps
 after it on the layout of r12, so it was not a release run, and its

@@ -6,16 +6,16 @@ irx,bench_nread_latency_ns,224
 irx,bench_swrite_cycles,32
 irx,bench_swrite_saturated_cycles,32
 irx,bench_write_under_atomics_ns,352
-irx,cell_area_um2,727767
+irx,cell_area_um2,725306
 irx,core_area_um2,7.06065e+06
 irx,die_area_um2,7.209e+06
-irx,excepted_endpoints,4556
+irx,excepted_endpoints,4572
 irx,exceptions,18
-irx,hold_slack_ns,0.060311
+irx,hold_slack_ns,0.081666
 irx,max_delays_ns,118.5
 irx,period_ns,12.5
-irx,power_mw,154.97
-irx,setup_slack_ns,0.448265
+irx,power_mw,154.361
+irx,setup_slack_ns,0.141509
 irx,synth_cells,45675
-irx,timed_endpoints,62514
-irx,wire_length_um,5.51519e+06
+irx,timed_endpoints,62522
+irx,wire_length_um,5.5296e+06

@@ -13,14 +13,14 @@ The ``irx`` block is a hard macro of the chip top, a strip of about 4.4:1 placed
 between the DMA controller to the north and the peripheral bridge to the
 south. Its die is 5,651.10 x 1,275.68 um, fixed since the RTL freeze, with a
 core of 5,630.86 x 1,253.92 um that starts at (10.12, 10.88) um. The block
-holds ten SRAM macros in a row along its north edge and 62,081 placed cells,
+holds ten SRAM macros in a row along its north edge and 61,820 placed cells,
 not counting fill, tap and decap cells. Its ports and their behaviour are
 specified in the Lisnaskea-IRX interface specification, and its design in the
 Lisnaskea-IRX design specification.
 
 All coordinates in these notes are in microns from the south-west corner of
 the die, in the orientation of the LEF view (R0). The figures come from the
-release 1.2 run r17 (commit 428b99f) and its final layout after the ECO
+release 1.3 run r20 (commit 3eb09a1) and its final layout after the ECO
 step, unless a section names an earlier run.
 The block is not signed off yet, and section 9 lists what is still open.
 
@@ -173,10 +173,10 @@ sign-off IR check of the block feeds the straps at those ends only.
 +--------------------------------------------------------------------+--------------------------------------+
 | block, from the strap ends to every cell and macro supply pin      | 1.5%, 27 mV                          |
 +--------------------------------------------------------------------+--------------------------------------+
-| block, measured on r17 (sign-off IR check, sources at the strap    | ``VPWR`` 0.97% (17.4 mV),            |
-| ends)                                                              | ``VGND`` 1.01% (18.3 mV)             |
+| block, measured on r20 (sign-off IR check, sources at the strap    | ``VPWR`` 0.96% (17.4 mV),            |
+| ends)                                                              | ``VGND`` 1.01% (18.2 mV)             |
 +--------------------------------------------------------------------+--------------------------------------+
-| power on the workload, r17                                         | 155.0 mW, of it 91.7 mW in the       |
+| power on the workload, r20                                         | 154.4 mW, of it 91.7 mW in the       |
 |                                                                    | SRAMs, 86 mA at 1.80 V               |
 +--------------------------------------------------------------------+--------------------------------------+
 
@@ -217,7 +217,7 @@ resets and the test inputs. The clocks and resets are listed below.
 The chip top balances its own clock trees against the block's insertion
 delay, the clock arrival at the block's registers counted from its clock pin.
 The figures below are from the project's clock report on the final layout of
-the release run r17, with
+the release run r20, with
 the derates of the sign-off constraints and the SRAM clock pins among the
 sinks. The Liberty views and the hand-off constraints always carry the
 figures of their own layout.
@@ -226,30 +226,31 @@ figures of their own layout.
 | Clock        | Corner | Insertion delay (ns)    | Skew (ns)    | Clock pin slew    |
 |              |        |                         |              | (ns)              |
 +==============+========+=========================+==============+===================+
-| ``core_clk`` | ss     | 2.691 to 3.195          | 0.504        | 0.261             |
+| ``core_clk`` | ss     | 2.702 to 3.226          | 0.524        | 0.236             |
 +--------------+--------+-------------------------+--------------+-------------------+
-|              | tt     | 1.490 to 1.814          | 0.324        | 0.149             |
+|              | tt     | 1.473 to 1.835          | 0.362        | 0.136             |
 +--------------+--------+-------------------------+--------------+-------------------+
-|              | ff     | 0.998 to 1.235          | 0.237        | 0.103             |
+|              | ff     | 0.984 to 1.248          | 0.264        | 0.094             |
 +--------------+--------+-------------------------+--------------+-------------------+
-| ``link_clk`` | ss     | 3.214 to 3.302          | 0.088        | 0.128             |
+| ``link_clk`` | ss     | 3.231 to 3.316          | 0.085        | 0.126             |
 +--------------+--------+-------------------------+--------------+-------------------+
-|              | tt     | 1.810 to 1.836          | 0.027        | 0.079             |
+|              | tt     | 1.821 to 1.847          | 0.026        | 0.078             |
 +--------------+--------+-------------------------+--------------+-------------------+
-|              | ff     | 1.198 to 1.223          | 0.025        | 0.058             |
+|              | ff     | 1.205 to 1.229          | 0.023        | 0.057             |
 +--------------+--------+-------------------------+--------------+-------------------+
-| ``pclk``     | ss     | 1.098 to 1.110          | 0.012        | 0.120             |
+| ``pclk``     | ss     | 1.100 to 1.112          | 0.012        | 0.120             |
 +--------------+--------+-------------------------+--------------+-------------------+
-|              | tt     | 0.621 to 0.628          | 0.007        | 0.075             |
+|              | tt     | 0.623 to 0.630          | 0.007        | 0.075             |
 +--------------+--------+-------------------------+--------------+-------------------+
-|              | ff     | 0.420 to 0.425          | 0.005        | 0.056             |
+|              | ff     | 0.421 to 0.427          | 0.005        | 0.056             |
 +--------------+--------+-------------------------+--------------+-------------------+
 
-The worst slew on any clock net is 0.409 ns at ss, 0.245 ns at tt and
-0.179 ns at ff, within the 0.5 ns limit. The core-clock insertion delay and
+The worst slew on any clock net is 0.424 ns at ss, 0.261 ns at tt and
+0.186 ns at ff, within the 0.5 ns limit. The core-clock insertion delay and
 skew meet the specification's limits of 3.5 ns and 0.6 ns at every corner.
-92 leaves and clock gates near the clock pin are reached through a clock
-delay buffer of the ECO round (design specification, section 11.3). In
+50 leaves and clock gates near the clock pin are reached through a clock
+delay buffer of the skew round, which is built into the tree before the
+final route (design specification, section 11.3). In
 release 1.1 (r12) the core clock read 2.550 to 3.178 ns of insertion and
 0.629 ns of skew at ss, over the limit.
 
@@ -266,30 +267,30 @@ synchronizers are bypassed and each reset pin drives its flops directly.
 constraints of both modes on the routed layout and its extracted parasitics
 at each corner, and writes one report per corner
 (``clock_review_<corner>.txt``), so that each release rebuilds them from its
-own layout. It runs in every ``make signoff``. On the release layout of r17
+own layout. It runs in every ``make signoff``. On the release layout of r20
 every item passed at every corner in both modes, with the worst figures
 below. The tables of sections 5.2 to 5.6 give the figures of release 1.0's
-run r09 per corner, which the figures of r17 follow closely.
+run r09 per corner, which the figures of r20 follow closely.
 
 +--------------------------------------------+----------------------------+-------------------+
-| Item                                       | r17, worst                 | Limit             |
+| Item                                       | r20, worst                 | Limit             |
 +============================================+============================+===================+
-| gating setup and hold at the ``GATE`` pins | +2.223 ns (ss), +0.342 ns  | 0 ns              |
+| gating setup and hold at the ``GATE`` pins | +1.774 ns (ss), +0.358 ns  | 0 ns              |
 |                                            | (ff), none below zero      |                   |
 +--------------------------------------------+----------------------------+-------------------+
-| enable and test enable fanout              | 16 and 15                  | 16                |
+| enable and test enable fanout              | 15 and 15                  | 16                |
 +--------------------------------------------+----------------------------+-------------------+
 | registers behind gates unclocked in shift  | 0 of 6,364                 | none              |
 +--------------------------------------------+----------------------------+-------------------+
-| core port-register deviation from the mean | 0.173 ns (ss)              | 0.3 ns            |
+| core port-register deviation from the mean | 0.142 ns (ss)              | 0.3 ns            |
 +--------------------------------------------+----------------------------+-------------------+
-| core latency to the port-register mean     | 2.971 ns (ss), 1.706 ns    | none              |
-|                                            | (tt), 1.162 ns (ff)        |                   |
+| core latency to the port-register mean     | 3.012 ns (ss), 1.727 ns    | none              |
+|                                            | (tt), 1.175 ns (ff)        |                   |
 +--------------------------------------------+----------------------------+-------------------+
-| clock network power at tt                  | 27.06 mW in 2,689 cells,   | none              |
-|                                            | 68% of the 40 mW estimate  |                   |
+| clock network power at tt                  | 26.39 mW in 2,647 cells,   | none              |
+|                                            | 66% of the 40 mW estimate  |                   |
 +--------------------------------------------+----------------------------+-------------------+
-| Gray pointer crossing with clock spread    | 1.029 ns (egress write     | 12.5 ns           |
+| Gray pointer crossing with clock spread    | 1.035 ns (egress write     | 12.5 ns           |
 |                                            | pointer, ss)               |                   |
 +--------------------------------------------+----------------------------+-------------------+
 
@@ -571,24 +572,22 @@ above the met3 pins on the same edges.
 9. Open items
 =============
 
-The block is not signed off. The open items of release 1.2 are listed below
-with their figures from the release run r17.
+The block is not signed off. The open item of release 1.3 is listed below
+with its figure from the release run r20.
 
 +-------------------------------------------+-------------------------------------------------+-------------------+
 | Item                                      | Figure                                          | Limit             |
 +===========================================+=================================================+===================+
-| trunk rule                                | 40 wires off the rule on 415 trunk nets, 34 of  | none off the rule |
-|                                           | them on trunks that the ECO round routes again  |                   |
-|                                           | (pin access outside cell outlines and           |                   |
-|                                           | single-width met3 wires)                        |                   |
-+-------------------------------------------+-------------------------------------------------+-------------------+
-| global-route overflow                     | 2,047 gcell edges over capacity by 2,243 tracks | no overflow       |
+| global-route overflow                     | 2,054 gcell edges over capacity by 2,244 tracks | no overflow       |
 |                                           | before detailed routing, which ended with no    |                   |
 |                                           | violation                                       |                   |
 +-------------------------------------------+-------------------------------------------------+-------------------+
 
-The core-clock skew, open in release 1.1, passes in r17 at every corner, as
+The trunk rule, open in release 1.2 with 40 wires off, holds in r20 on every
+one of the 373 trunk nets.
+
+The core-clock skew, open in release 1.1, passes in r20 at every corner, as
 do the clock-net slew, the insertion delay and the transition report. The
-DRC and LVS decks pass on the r17 layout, with the SRAM macros as black
+DRC and LVS decks pass on the r20 layout, with the SRAM macros as black
 boxes. Timing and power through the SRAMs rest on their typical-only views,
 so those figures are estimates.

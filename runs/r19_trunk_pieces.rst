@@ -84,7 +84,7 @@ trial.
 +=======+========================+=============+=============+==============================================+
 | r17   | none                   | 6           | -           | the four kinds above                         |
 +-------+------------------------+-------------+-------------+----------------------------------------------+
-| r18   | none                   | 6           | 17          | all kinds, 9 met3 spacing markers at sign-off|
+| r18   | none                   | 6           | 17          | all kinds, 9 met3 markers at sign-off        |
 +-------+------------------------+-------------+-------------+----------------------------------------------+
 | H1    | 1                      | 6           | -           | five same-net gaps, one supply pad           |
 +-------+------------------------+-------------+-------------+----------------------------------------------+
@@ -110,7 +110,7 @@ the same met4 track at x 2,966.54 um, the two ends 0.68 um apart::
    NEW met4 TAPER ( 2966540 284580 ) ( * 286420 )     clock_tap_1_net
 
 With that place closed, the second trunk route of T5 took both nets
-elsewhere, and its widening found no spot:
+elsewhere, and its widening found no spot::
 
    Trunk nets with pieces left narrow, route 1: 2
    Places closed to the next trunk route: 2

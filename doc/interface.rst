@@ -16,7 +16,8 @@ same domain. The DSP fabric reaches the same buffer through a 64-bit
 valid/ready port in the core clock domain. An APB slave gives access to the 16
 inbound address windows and to status registers.
 
-This document gives everything that is seen at the ports and registers. The
+This document gives everything that is seen at the ports and registers of
+revision B, which adds write protection to the windows (section 9). The
 internal structure is described in the design specification.
 
 2. Ports
@@ -286,12 +287,21 @@ response. Every rejected request, SWRITE included, increments
 +------+-------------------+-----------------------------------------------------------------+
 | 5    | bad keep          | a beat with ``tkeep`` other than 8'hFF                          |
 +------+-------------------+-----------------------------------------------------------------+
+| 6    | write protected   | a request that can write the buffer, whose selected window      |
+|      |                   | (5.3) has ``WP`` at 1                                           |
++------+-------------------+-----------------------------------------------------------------+
 
 A packet that runs long is taken up to and including its ``tlast``. An
 unsupported type is answered as soon as its header is decoded, and the rest of
 its packet is discarded. Where several causes hold, the lowest code is
-recorded. A packet cut by a reset is discarded as section 6 describes and is
-not counted.
+recorded, so code 6 is recorded only when no other cause holds. A packet cut
+by a reset is discarded as section 6 describes and is not counted.
+
+The requests that can write the buffer are NWRITE_R, SWRITE and all seven
+atomics. A compare-and-swap whose compare value differs from the doubleword,
+and a test-and-swap of a doubleword that is not zero, would leave it unchanged
+but are rejected all the same. NREAD is never rejected with code 6, and fabric
+accesses are never affected by ``WP``.
 
 4. Fabric port
 ==============
@@ -337,11 +347,12 @@ The register map is given below. ``n`` is the window number, 0 to 15.
 +-------------+-----------------+--------+-------------------------------------------------+
 | 0x004 + 16n | ``WIN_BASE_HI`` | RW     | [1:0] window base, address bits [33:32]         |
 +-------------+-----------------+--------+-------------------------------------------------+
-| 0x008 + 16n | ``WIN_CTRL``    | RW     | [31] enable, [3:0] size code ``k``              |
+| 0x008 + 16n | ``WIN_CTRL``    | RW     | [31] enable, [30] ``WP`` write protect,         |
+|             |                 |        | [3:0] size code ``k``                           |
 +-------------+-----------------+--------+-------------------------------------------------+
 | 0x00C + 16n | ``WIN_XLATE``   | RW     | [13:3] local base, buffer byte address [13:3]   |
 +-------------+-----------------+--------+-------------------------------------------------+
-| 0x100       | ``ID``          | RO     | 0x4952_5801                                     |
+| 0x100       | ``ID``          | RO     | 0x4952_5802                                     |
 +-------------+-----------------+--------+-------------------------------------------------+
 | 0x104       | ``STATUS``      | RO     | [7:0] tracker entries in use, [15:8] reads and  |
 |             |                 |        | atomics waiting in the held queue, [16] ingress |
@@ -368,6 +379,27 @@ size minus one. Window ``n`` matches an address ``A`` when it is enabled and
 are ignored. A request uses the lowest-numbered window that matches its first
 byte, and is rejected if its last byte does not lie in that same window. The
 buffer byte address is ``(XLATE & ~mask) | (A & mask)``, taken over 14 bits.
+
+``WP`` (``WIN_CTRL`` bit 30) rejects with code 6 every request that can write
+the buffer (3.5) and whose selected window, the lowest-numbered enabled window
+that matches its first byte, has ``WP`` at 1. Reads through that window are
+answered as usual. Like every window field, ``WP`` is 0 after a core reset and
+kept through an APB reset.
+
+``WP`` belongs to the selected window and not to a buffer region. A region of
+the buffer is therefore protected only if every enabled window that translates
+to it, and every lower-numbered enabled window that covers the addresses of
+those windows, has ``WP`` at 1. Two arrangements leave a region open:
+
+- Overlapping windows: a lower-numbered window with ``WP`` at 0 that covers
+  some addresses of a protected window is selected for them, and a write to
+  those addresses is executed through it.
+- Aliasing windows: another window whose translation reaches the same buffer
+  bytes writes them, whatever the protected window's ``WP``.
+
+A request whose first byte lies in a small window and whose last byte lies
+beyond it is rejected with code 4, even where a larger protected window covers
+both bytes.
 
 6. Resets
 =========
@@ -398,8 +430,9 @@ domain alone. The table below gives what each reset does.
 |                | decoded complete normally, and their responses are dropped if they leave     |
 |                | before the link side is out of reset.                                        |
 +----------------+------------------------------------------------------------------------------+
-| ``presetn``    | Clears the APB side. The windows are unchanged. A window write in progress   |
-|                | completes in the core exactly once, or not at all if it had not yet crossed. |
+| ``presetn``    | Clears the APB side. The windows, ``WP`` included, are unchanged. A window   |
+|                | write in progress completes in the core exactly once, or not at all if it    |
+|                | had not yet crossed.                                                         |
 +----------------+------------------------------------------------------------------------------+
 
 6.2 Packet boundaries
@@ -477,6 +510,8 @@ against fabric traffic.
 A window register write takes effect for requests translated after it
 completes on APB. A request already translated uses the old window. The order
 between a window write and requests in flight on the link is otherwise free.
+A write of ``WP`` follows the same rule, so a request whose header beat is
+taken after the write completes is judged by the new value.
 
 8. Performance
 ==============
@@ -496,3 +531,23 @@ the idle bank, measured from the last request beat to the response header.
 Under RapidIO writes and atomics to one bank, a fabric read of that bank is
 returned at most 24 core cycles after it is accepted, with ``fab_rsp_ready``
 at 1.
+
+9. Revisions
+============
+
+9.1 Changes from revision A
+---------------------------
+
+Revision A is implemented by release 1.3. Revision B adds write protection of
+the windows and changes nothing else at the ports. The differences are listed
+below.
+
++-----------------------+-----------------------------+------------------------------------------+
+| Item                  | Revision A                  | Revision B                               |
++=======================+=============================+==========================================+
+| ``WIN_CTRL`` bit 30   | reads 0, writes ignored     | ``WP``, read-write, 0 after a core reset |
++-----------------------+-----------------------------+------------------------------------------+
+| Cause code 6          | not used                    | write protected (3.5, 5.3)               |
++-----------------------+-----------------------------+------------------------------------------+
+| ``ID``                | 0x4952_5801                 | 0x4952_5802                              |
++-----------------------+-----------------------------+------------------------------------------+

@@ -510,8 +510,7 @@ against fabric traffic.
 A window register write takes effect for requests translated after it
 completes on APB. A request already translated uses the old window. The order
 between a window write and requests in flight on the link is otherwise free.
-A write of ``WP`` follows the same rule, so a request whose header beat is
-taken after the write completes is judged by the new value.
+A write of ``WP`` follows the same rule.
 
 8. Performance
 ==============

@@ -1,0 +1,685 @@
+# ============================================================================
+# eco_wp.tcl  Write-protect ECO on the release 1.3 layout
+# ============================================================================
+
+set all_corners 1
+source [file join [file dirname [info script]] setup.tcl]
+
+set wp_dir      [setting_from_env IRX_WP_RESULTS [file join $root_dir build irx_wp]]
+set start_db    [setting_from_env IRX_WP_START [file join $results_dir 7_eco.odb]]
+set start_spefs [setting_from_env IRX_WP_SPEF [file join $results_dir parasitics]]
+set plan_file   [file join $wp_dir eco_plan.tcl]
+set reports_dir [file join $wp_dir reports]
+file mkdir $reports_dir
+
+# Test inputs keep the case analysis of each mode, as in the ECO round
+set sdc_test_inputs held
+read_db $start_db
+set ::env(IRX_TEST_INPUTS) $sdc_test_inputs
+read_sdc $sdc_file
+source $rc_script
+apply_dont_use
+set ::clock_tree_built 1
+source [file join $flow_dir trunks.tcl]
+source $plan_file
+
+set dbu [[block] getDbUnitsPerMicron]
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Place of a net's source: its driving cell, or its input pin
+proc net_source {net} {
+  set driver [net_driver $net]
+  if {$driver ne ""} {
+    return [center [$driver getInst]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  error "net [$net getName] has no source"
+}
+
+# Clock nets are dont_touch, which also stops a new sink from joining them
+proc join_net {iterm net} {
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $held
+}
+
+proc find_net {name} {
+  set net [[block] findNet $name]
+  if {$net eq "NULL"} {
+    error "net $name is not in the layout"
+  }
+  return $net
+}
+
+# ----------------------------------------------------------------------------
+# Modes and parasitics
+# ----------------------------------------------------------------------------
+# Every sign-off mode is timed at once, so that hold repair for one mode
+# keeps the setup of the other
+set mode_scenes [dict create]
+set first_mode [lindex $eco_modes 0]
+foreach {mode sdc} $eco_modes {
+  set_mode $mode
+  dict for {corner lib} $corner_libs {
+    if {$mode eq $first_mode} {
+      dict set mode_scenes $mode $corner $corner
+    } else {
+      define_scene ${mode}_$corner -mode $mode -liberty [concat [list $lib] $sram_libs]
+      dict set mode_scenes $mode $corner ${mode}_$corner
+    }
+  }
+  read_sdc -mode $mode $sdc
+}
+source $rc_script
+
+proc report_mode_slack {report title} {
+  set channel [open $report a]
+  puts $channel $title
+  dict for {mode scenes} $::mode_scenes {
+    dict for {corner scene} $scenes {
+      foreach {check side} {setup max hold min} {
+        set paths [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack -group_path_count 1]
+        set worst [lindex $paths 0]
+        set endpoint [get_full_name [get_property $worst endpoint]]
+        puts $channel [format "  %-6s %-3s %-6s %8.3f  %s" $mode $corner $check [get_property $worst slack] $endpoint]
+      }
+    }
+  }
+  close $channel
+}
+
+foreach corner [dict keys $rc_rules] {
+  set spef [file join $start_spefs 7_eco_$corner.spef]
+  if {![file exists $spef]} {
+    error "no extracted parasitics for corner $corner: $spef"
+  }
+  dict for {mode scenes} $mode_scenes {
+    read_spef -corner [dict get $scenes $corner] $spef
+  }
+}
+set slack_report [file join $reports_dir eco_wp_slack.txt]
+file delete $slack_report
+report_mode_slack $slack_report "Release 1.3 layout"
+
+# ----------------------------------------------------------------------------
+# Start cells
+# ----------------------------------------------------------------------------
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+remove_fillers
+pad_clock_cells
+
+set start [dict create]
+foreach inst [[block] getInsts] {
+  dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Patch cells
+# ----------------------------------------------------------------------------
+# Registers are created as the scan flops that the scan swap would make
+foreach name $eco_nets {
+  odb::dbNet_create [block] $name
+}
+set new_insts {}
+set specs [dict create]
+foreach entry [concat $eco_registers $eco_cells] {
+  lassign $entry name master pins
+  if {$entry in $eco_registers} {
+    set master [string map {__df __sdf} $master]
+  }
+  set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    error "cannot create $name of $master"
+  }
+  lappend new_insts $inst
+  dict set specs $name $pins
+}
+set registers [lmap entry $eco_registers {[block] findInst [lindex $entry 0]}]
+
+# Sinks whose data the patch changes
+set rewired {}
+foreach entry $eco_rewires {
+  lassign $entry name pin spec
+  set inst [[block] findInst $name]
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  $iterm disconnect
+  join_net $iterm [find_net [lindex $spec 1]]
+  lappend rewired [list $inst $old]
+}
+
+# Each patch cell starts at the middle of the changed sinks and moves to the
+# mean of its connections, taking the nearest copy of each cut net
+set anchor [list 0 0]
+foreach pair $rewired {
+  lassign [center [lindex $pair 0]] x y
+  lset anchor 0 [expr {[lindex $anchor 0] + $x / [llength $rewired]}]
+  lset anchor 1 [expr {[lindex $anchor 1] + $y / [llength $rewired]}]
+}
+set place [dict create]
+foreach inst $new_insts {
+  dict set place [$inst getName] $anchor
+}
+set net_cells [dict create]
+dict for {name pins} $specs {
+  foreach {pin spec} $pins {
+    if {[lindex $spec 0] eq "net"} {
+      dict lappend net_cells [lindex $spec 1] $name
+    }
+  }
+}
+set sources [dict create]
+proc nearest_candidate {candidates point} {
+  set best ""
+  foreach name $candidates {
+    if {![dict exists $::sources $name]} {
+      dict set ::sources $name [net_source [find_net $name]]
+    }
+    set reach [distance [dict get $::sources $name] $point]
+    if {$best eq "" || $reach < $best_reach} {
+      set best $name
+      set best_reach $reach
+    }
+  }
+  return $best
+}
+for {set pass 0} {$pass < 20} {incr pass} {
+  dict for {name pins} $specs {
+    set here [dict get $place $name]
+    set points {}
+    foreach {pin spec} $pins {
+      lassign $spec kind value
+      if {$kind eq "candidates"} {
+        set nearest [nearest_candidate $value $here]
+        lappend points [dict get $::sources $nearest]
+        continue
+      }
+      foreach other [dict get $net_cells $value] {
+        if {$other ne $name} {
+          lappend points [dict get $place $other]
+        }
+      }
+      set net [find_net $value]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![dict exists $specs [$inst getName]]} {
+          lappend points [center $inst]
+        }
+      }
+    }
+    if {[llength $points]} {
+      set x 0
+      set y 0
+      foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+      }
+      dict set place $name [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+    }
+  }
+}
+
+# Connections, with the nearest copy of each cut net
+foreach inst $new_insts {
+  set name [$inst getName]
+  set here [dict get $place $name]
+  foreach {pin spec} [dict get $specs $name] {
+    lassign $spec kind value
+    if {$kind eq "candidates"} {
+      set value [nearest_candidate $value $here]
+    }
+    join_net [$inst findITerm $pin] [find_net $value]
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {[lindex $here 0] - [$master getWidth] / 2}] [expr {[lindex $here 1] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# The new flops take the scan enable of the nearest scan flop
+foreach inst $registers {
+  set here [center $inst]
+  set best ""
+  foreach other [[block] getInsts] {
+    set enable [$other findITerm SCE]
+    if {$enable eq "NULL" || $other in $registers || [$enable getNet] eq "NULL"} {
+      continue
+    }
+    if {[$other findITerm SCD] eq "NULL"} {
+      continue
+    }
+    set reach [distance [center $other] $here]
+    if {$best eq "" || $reach < $best_reach} {
+      set best $other
+      set best_reach $reach
+    }
+  }
+  join_net [$inst findITerm SCE] [[$best findITerm SCE] getNet]
+}
+
+# ----------------------------------------------------------------------------
+# Gates without loads
+# ----------------------------------------------------------------------------
+# The old cones of the changed sinks are removed back to the first gate that
+# still drives a load
+proc unloaded {net} {
+  if {[llength [$net getBTerms]]} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return 0
+    }
+  }
+  return 1
+}
+set removed {}
+set queue [lmap pair $rewired {[lindex $pair 1] getName}]
+set edited_nets $queue
+while {[llength $queue]} {
+  set net [[block] findNet [lindex $queue 0]]
+  set queue [lrange $queue 1 end]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![unloaded $net]} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    odb::dbNet_destroy $net
+    continue
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst findITerm SCD] ne "NULL" || [$inst findITerm GCLK] ne "NULL"} {
+    continue
+  }
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![unloaded [$iterm getNet]]} {
+      incr outputs
+    }
+  }
+  if {$outputs} {
+    continue
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set other [$iterm getNet]
+    if {$other ne "NULL" && [$other getSigType] eq "SIGNAL" && ![$iterm isOutputSignal]} {
+      lappend inputs [$other getName]
+    }
+  }
+  lappend removed [list [$inst getName] [$master getName]]
+  lappend edited_nets {*}$inputs
+  odb::dbInst_destroy $inst
+  if {[llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+  lappend queue {*}$inputs
+}
+puts "ECO cells removed: [llength $removed]"
+set channel [open [file join $reports_dir eco_wp_removed.txt] w]
+foreach entry $removed {
+  puts $channel [join $entry " "]
+}
+close $channel
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Chains are traced from each scan input through single-input cells and the
+# scan output gates
+proc passes_scan {iterm} {
+  if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "A"} {
+    return 0
+  }
+  set master [[$iterm getInst] getMaster]
+  if {[regsub {_[0-9]+$} [$master getName] {}] eq [regsub {_[0-9]+$} $::scan_out_gate {}]} {
+    return 1
+  }
+  set signal_pins 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      incr signal_pins
+    }
+  }
+  return [expr {$signal_pins == 2}]
+}
+
+proc scan_ends {net} {
+  set ends {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set current [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$current getBTerms] {
+      if {[string match "$::scan_out_port\\\[*" [$bterm getName]]} {
+        lappend ends [list port $bterm]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend ends [list flop $inst]
+      } elseif {[passes_scan $iterm]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $ends
+}
+
+proc trace_chain {index} {
+  set net [[[block] findBTerm "$::scan_in_port\[$index\]"] getNet]
+  set flops {}
+  while 1 {
+    set ends [scan_ends $net]
+    if {[llength $ends] != 1} {
+      error "chain $index: [llength $ends] scan loads after [llength $flops] flops"
+    }
+    lassign [lindex $ends 0] kind item
+    if {$kind eq "port"} {
+      if {[$item getName] ne "$::scan_out_port\[$index\]"} {
+        error "chain $index ends at [$item getName]"
+      }
+      return $flops
+    }
+    lappend flops $item
+    set net [[$item findITerm Q] getNet]
+  }
+}
+
+proc chain_domain {flops} {
+  set net [[[lindex $flops 0] findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver [net_driver $net]
+    set inst [$driver getInst]
+    foreach pin {CLK A} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL"} {
+        break
+      }
+    }
+    set net [$iterm getNet]
+  }
+  error "no clock port for [[lindex $flops 0] getName]"
+}
+
+set chains {}
+for {set index 0} {$index < $scan_chain_count} {incr index} {
+  set flops [trace_chain $index]
+  lappend chains [list [chain_domain $flops] $flops]
+}
+
+# The new flops join the westmost chain of their clock, each in front of
+# the nearest flop of its own unit in that chain
+set core_chains {}
+for {set index 0} {$index < $scan_chain_count} {incr index} {
+  if {[lindex $chains $index 0] eq [chain_domain $registers]} {
+    lappend core_chains $index
+  }
+}
+set first_chain [lindex $core_chains 0]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $registers] {
+  set flops [lindex $chains $first_chain 1]
+  set unit [lindex [split [$inst getName] .] 0]
+  set best ""
+  for {set position 1} {$position < [llength $flops]} {incr position} {
+    set other [lindex $flops $position]
+    if {![string match "$unit.*" [$other getName]] || [string match $sync_first_stage [[lindex $flops [expr {$position - 1}]] getName]]} {
+      continue
+    }
+    set reach [distance [center $other] [center $inst]]
+    if {$best eq "" || $reach < $best_reach} {
+      set best $position
+      set best_reach $reach
+    }
+  }
+  set next [lindex $flops $best]
+  set scan_data [$next findITerm SCD]
+  set net [$scan_data getNet]
+  $scan_data disconnect
+  join_net $scan_data [[$inst findITerm Q] getNet]
+  join_net [$inst findITerm SCD] $net
+  lappend edited_nets [$net getName]
+  lset chains $first_chain 1 [linsert $flops $best $inst]
+}
+
+# Each chain hands its surplus, from its east end, to the front of the next
+# chain, so the chains keep the lengths that the stitch gives by count
+set total 0
+foreach index $core_chains {
+  incr total [llength [lindex $chains $index 1]]
+}
+set count [llength $core_chains]
+for {set position 0} {$position < $count - 1} {incr position} {
+  set index [lindex $core_chains $position]
+  set next_index [lindex $core_chains [expr {$position + 1}]]
+  set boundary [expr {round(double($position + 1) * $total / $count)}]
+  set before 0
+  foreach earlier [lrange $core_chains 0 [expr {$position - 1}]] {
+    incr before [llength [lindex $chains $earlier 1]]
+  }
+  set flops [lindex $chains $index 1]
+  set surplus [expr {$before + [llength $flops] - $boundary}]
+  if {$surplus < 0} {
+    error "chain $index is short by [expr {-$surplus}] flops"
+  }
+  if {$surplus == 0} {
+    continue
+  }
+  set kept [lrange $flops 0 end-$surplus]
+  set moved [lrange $flops end-[expr {$surplus - 1}] end]
+  set following [lindex $chains $next_index 1]
+  set first_moved [lindex $moved 0]
+  set last_moved [lindex $moved end]
+  set head [lindex $following 0]
+  if {[string match $sync_first_stage [[lindex $kept end] getName]]} {
+    error "chain $index would end on [[lindex $kept end] getName]"
+  }
+
+  # The scan output path leaves the last moved flop for the new last flop
+  set kept_net [[$first_moved findITerm SCD] getNet]
+  set input_net [[$head findITerm SCD] getNet]
+  set last_net [[$last_moved findITerm Q] getNet]
+  set exit ""
+  foreach bterm [$last_net getBTerms] {
+    if {[$bterm getName] eq "$scan_out_port\[$index\]"} {
+      set exit [list port $bterm]
+    }
+  }
+  foreach iterm [$last_net getITerms] {
+    set inst [$iterm getInst]
+    if {[passes_scan $iterm]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [llength [scan_ends [$output getNet]]] == 1 &&
+            [lindex [scan_ends [$output getNet]] 0 0] eq "port"} {
+          set exit [list buffer $iterm]
+        }
+      }
+    }
+  }
+  if {$exit eq ""} {
+    error "no path from [$last_moved getName] to $scan_out_port\[$index\]"
+  }
+  lassign $exit kind item
+  $item disconnect
+  join_net $item $kept_net
+  lappend edited_nets [$kept_net getName] [$input_net getName] [$last_net getName]
+  [$first_moved findITerm SCD] disconnect
+  join_net [$first_moved findITerm SCD] $input_net
+  [$head findITerm SCD] disconnect
+  join_net [$head findITerm SCD] $last_net
+  lset chains $index 1 $kept
+  lset chains $next_index 1 [concat $moved $following]
+  puts "chain $index hands [llength $moved] flops to chain $next_index"
+}
+
+# The chains are traced again from the ports for the chain list
+set channel [open [file join $reports_dir scan_chains.txt] w]
+for {set index 0} {$index < $scan_chain_count} {incr index} {
+  set flops [trace_chain $index]
+  if {$flops ne [lindex $chains $index 1]} {
+    error "chain $index traces differently from its plan"
+  }
+  puts $channel "chain $index [chain_domain $flops] [llength $flops] $scan_in_port\[$index\] $scan_out_port\[$index\]"
+  foreach flop $flops {
+    puts $channel "  [$flop getName]"
+  }
+  puts "chain $index: [llength $flops] flops"
+}
+close $channel
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+# Start cells are held in place and untouched by repair, so that only patch
+# cells and new buffers are sized, placed and legalized
+global_connect
+proc lock_start {status} {
+  foreach inst [[block] getInsts] {
+    if {[dict exists $::start [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus $status
+    }
+  }
+}
+set start_names {}
+foreach inst [[block] getInsts] {
+  if {[dict exists $start [$inst getName]]} {
+    lappend start_names [$inst getName]
+  }
+}
+set start_cells [get_cells $start_names]
+set_dont_touch $start_cells
+
+lock_start LOCKED
+detailed_placement
+report_mode_slack $slack_report "Patch placed, before repair"
+
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+report_mode_slack $slack_report "After repair, new wires estimated"
+detailed_placement
+lock_start PLACED
+unset_dont_touch $start_cells
+
+set changed {}
+set moved {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start $name]} {
+    lappend changed $inst
+    continue
+  }
+  lassign [dict get $start $name] master location
+  if {$master ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+  if {$location ne [$inst getLocation]} {
+    lappend moved $name
+  }
+}
+puts "ECO cells new or resized: [llength $changed], start cells moved: [llength $moved]"
+if {[llength $moved]} {
+  error "start cells moved: [lrange $moved 0 9]"
+}
+
+# Nets whose pins changed are routed again
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach name $edited_nets {
+  set net [[block] findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
+foreach entry $eco_rewires {
+  set net [[[block] findInst [lindex $entry 0]] findITerm [lindex $entry 1]]
+  dict set touched [[$net getNet] getName] [$net getNet]
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "Nets routed again: [dict size $touched]"
+set channel [open [file join $reports_dir eco_wp_nets.txt] w]
+puts $channel [join [lsort [dict keys $touched]] "\n"]
+close $channel
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Route, antennas and fill
+# ----------------------------------------------------------------------------
+# Every trunk is held as special wiring through the routes and released
+# after them, so no trunk wire changes
+set trunk_nets [trunk_nets]
+foreach net $trunk_nets {
+  if {[dict exists $touched [$net getName]]} {
+    error "the ECO touches trunk net [$net getName]"
+  }
+}
+set trunk_route_options {}
+set route_hook [setting_from_env IRX_ROUTE_HOOK ""]
+if {$route_hook ne ""} {
+  source $route_hook
+}
+hold_trunks $trunk_nets $trunk_layers
+detailed_route -output_drc [file join $reports_dir eco_wp_drc.rpt] -verbose 1
+for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  detailed_route -output_drc [file join $reports_dir eco_wp_drc.rpt] -verbose 1
+}
+release_trunks $trunk_nets
+check_routes [file join $reports_dir eco_wp_drc.rpt]
+check_antennas -report_file [file join $reports_dir eco_wp_antennas.txt]
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db [file join $wp_dir 8_wp.odb]
+write_def [file join $wp_dir 8_wp.def]
+write_verilog [file join $wp_dir 8_wp.v]

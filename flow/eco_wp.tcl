@@ -208,41 +208,89 @@ proc nearest_candidate {candidates point} {
   }
   return $best
 }
-for {set pass 0} {$pass < 20} {incr pass} {
-  dict for {name pins} $specs {
-    set here [dict get $place $name]
-    set points {}
-    foreach {pin spec} $pins {
-      lassign $spec kind value
-      if {$kind eq "candidates"} {
-        set nearest [nearest_candidate $value $here]
-        lappend points [dict get $::sources $nearest]
-        continue
-      }
-      foreach other [dict get $net_cells $value] {
-        if {$other ne $name} {
-          lappend points [dict get $place $other]
+proc settle {names passes} {
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    foreach name $names {
+      set here [dict get $::place $name]
+      set points {}
+      foreach {pin spec} [dict get $::specs $name] {
+        lassign $spec kind value
+        if {$kind eq "candidates"} {
+          set nearest [nearest_candidate $value $here]
+          lappend points [dict get $::sources $nearest]
+          continue
+        }
+        foreach other [dict get $::net_cells $value] {
+          if {$other ne $name} {
+            lappend points [dict get $::place $other]
+          }
+        }
+        set net [find_net $value]
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {![dict exists $::specs [$inst getName]]} {
+            lappend points [center $inst]
+          }
         }
       }
-      set net [find_net $value]
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![dict exists $specs [$inst getName]]} {
-          lappend points [center $inst]
+      if {[llength $points]} {
+        set x 0
+        set y 0
+        foreach point $points {
+          set x [expr {$x + [lindex $point 0]}]
+          set y [expr {$y + [lindex $point 1]}]
         }
+        dict set ::place $name [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
       }
-    }
-    if {[llength $points]} {
-      set x 0
-      set y 0
-      foreach point $points {
-        set x [expr {$x + [lindex $point 0]}]
-        set y [expr {$y + [lindex $point 1]}]
-      }
-      dict set place $name [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
     }
   }
 }
+
+# Middle of the registers that a clock net drives
+proc sink_center {name} {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [[find_net $name] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [center [$iterm getInst]] sink_x sink_y
+      set x [expr {$x + $sink_x}]
+      set y [expr {$y + $sink_y}]
+      incr count
+    }
+  }
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+set cell_names [dict keys $specs]
+settle $cell_names 20
+
+# A new register joins the copy of its window's clock gate whose registers
+# lie nearest, and sits among them, so that its clock wire stays short.
+# The other patch cells then settle round it.
+set register_names [lmap inst $registers {$inst getName}]
+foreach name $register_names {
+  set here [dict get $place $name]
+  set best ""
+  foreach candidate [lindex [dict get [dict get $specs $name] CLK] 1] {
+    set point [sink_center $candidate]
+    set reach [distance $point $here]
+    if {$best eq "" || $reach < $best_reach} {
+      set best $candidate
+      set best_point $point
+      set best_reach $reach
+    }
+  }
+  dict set specs $name [dict replace [dict get $specs $name] CLK [list net $best]]
+  dict set place $name $best_point
+}
+set gates {}
+foreach name $cell_names {
+  if {$name ni $register_names} {
+    lappend gates $name
+  }
+}
+settle $gates 20
 
 # Connections, with the nearest copy of each cut net
 foreach inst $new_insts {
@@ -297,56 +345,52 @@ proc unloaded {net} {
   }
   return 1
 }
-set removed {}
-set queue [lmap pair $rewired {[lindex $pair 1] getName}]
-set edited_nets $queue
-while {[llength $queue]} {
-  set net [[block] findNet [lindex $queue 0]]
-  set queue [lrange $queue 1 end]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![unloaded $net]} {
-    continue
-  }
-  set driver [net_driver $net]
-  if {$driver eq ""} {
-    odb::dbNet_destroy $net
-    continue
-  }
-  set inst [$driver getInst]
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$inst findITerm SCD] ne "NULL" || [$inst findITerm GCLK] ne "NULL"} {
-    continue
-  }
-  set outputs 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![unloaded [$iterm getNet]]} {
-      incr outputs
+proc sweep_unloaded {queue} {
+  while {[llength $queue]} {
+    set net [[block] findNet [lindex $queue 0]]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![unloaded $net]} {
+      continue
     }
-  }
-  if {$outputs} {
-    continue
-  }
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    set other [$iterm getNet]
-    if {$other ne "NULL" && [$other getSigType] eq "SIGNAL" && ![$iterm isOutputSignal]} {
-      lappend inputs [$other getName]
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      odb::dbNet_destroy $net
+      continue
     }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst findITerm SCD] ne "NULL" || [$inst findITerm GCLK] ne "NULL"} {
+      continue
+    }
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![unloaded [$iterm getNet]]} {
+        incr outputs
+      }
+    }
+    if {$outputs} {
+      continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      set other [$iterm getNet]
+      if {$other ne "NULL" && [$other getSigType] eq "SIGNAL" && ![$iterm isOutputSignal]} {
+        lappend inputs [$other getName]
+      }
+    }
+    lappend ::removed [list [$inst getName] [$master getName]]
+    lappend ::edited_nets {*}$inputs
+    odb::dbInst_destroy $inst
+    if {[llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+    lappend queue {*}$inputs
   }
-  lappend removed [list [$inst getName] [$master getName]]
-  lappend edited_nets {*}$inputs
-  odb::dbInst_destroy $inst
-  if {[llength [$net getITerms]] == 0} {
-    odb::dbNet_destroy $net
-  }
-  lappend queue {*}$inputs
 }
-puts "ECO cells removed: [llength $removed]"
-set channel [open [file join $reports_dir eco_wp_removed.txt] w]
-foreach entry $removed {
-  puts $channel [join $entry " "]
-}
-close $channel
 
+set removed {}
+set edited_nets [lmap pair $rewired {[lindex $pair 1] getName}]
+sweep_unloaded $edited_nets
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
@@ -486,6 +530,7 @@ foreach index $core_chains {
   incr total [llength [lindex $chains $index 1]]
 }
 set count [llength $core_chains]
+set old_exits {}
 for {set position 0} {$position < $count - 1} {incr position} {
   set index [lindex $core_chains $position]
   set next_index [lindex $core_chains [expr {$position + 1}]]
@@ -512,34 +557,20 @@ for {set position 0} {$position < $count - 1} {incr position} {
     error "chain $index would end on [[lindex $kept end] getName]"
   }
 
-  # The scan output path leaves the last moved flop for the new last flop
+  # The chain's output gate takes the new last flop. Buffers on the way to
+  # it may also drive logic, so only the gate's own input is moved.
   set kept_net [[$first_moved findITerm SCD] getNet]
   set input_net [[$head findITerm SCD] getNet]
   set last_net [[$last_moved findITerm Q] getNet]
-  set exit ""
-  foreach bterm [$last_net getBTerms] {
-    if {[$bterm getName] eq "$scan_out_port\[$index\]"} {
-      set exit [list port $bterm]
-    }
+  set gate [[block] findInst "scan_out_gate_$index"]
+  if {$gate eq "NULL"} {
+    error "no scan output gate for chain $index"
   }
-  foreach iterm [$last_net getITerms] {
-    set inst [$iterm getInst]
-    if {[passes_scan $iterm]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [llength [scan_ends [$output getNet]]] == 1 &&
-            [lindex [scan_ends [$output getNet]] 0 0] eq "port"} {
-          set exit [list buffer $iterm]
-        }
-      }
-    }
-  }
-  if {$exit eq ""} {
-    error "no path from [$last_moved getName] to $scan_out_port\[$index\]"
-  }
-  lassign $exit kind item
-  $item disconnect
-  join_net $item $kept_net
-  lappend edited_nets [$kept_net getName] [$input_net getName] [$last_net getName]
+  set gate_input [$gate findITerm A]
+  lappend old_exits [[$gate_input getNet] getName]
+  lappend edited_nets [[$gate_input getNet] getName] [$kept_net getName] [$input_net getName] [$last_net getName]
+  $gate_input disconnect
+  join_net $gate_input $kept_net
   [$first_moved findITerm SCD] disconnect
   join_net [$first_moved findITerm SCD] $input_net
   [$head findITerm SCD] disconnect
@@ -548,6 +579,15 @@ for {set position 0} {$position < $count - 1} {incr position} {
   lset chains $next_index 1 [concat $moved $following]
   puts "chain $index hands [llength $moved] flops to chain $next_index"
 }
+
+# Buffers that only led to a chain's old last flop go
+sweep_unloaded $old_exits
+puts "ECO cells removed: [llength $removed]"
+set channel [open [file join $reports_dir eco_wp_removed.txt] w]
+foreach entry $removed {
+  puts $channel [join $entry " "]
+}
+close $channel
 
 # The chains are traced again from the ports for the chain list
 set channel [open [file join $reports_dir scan_chains.txt] w]
@@ -579,23 +619,49 @@ proc lock_start {status} {
 }
 set start_names {}
 foreach inst [[block] getInsts] {
-  if {[dict exists $start [$inst getName]]} {
+  if {[dict exists $start [$inst getName]] && ![$inst isDoNotTouch]} {
     lappend start_names [$inst getName]
   }
 }
 set start_cells [get_cells $start_names]
 set_dont_touch $start_cells
 
+# Nets that join no patch cell are left alone too, so that repair works only
+# on the patch and the start nets that now reach it
+set held_nets {}
+foreach net [[block] getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set joined 0
+  foreach iterm [$net getITerms] {
+    if {![dict exists $start [[$iterm getInst] getName]]} {
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} {
+    lappend held_nets [$net getName]
+  }
+}
+set held [get_nets $held_nets]
+set_dont_touch $held
+
 lock_start LOCKED
 detailed_placement
 report_mode_slack $slack_report "Patch placed, before repair"
 
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin $setup_margin
+# The patch's wires cross a crowded region, where the routes run longer than
+# the estimates, so its nets are repaired with wider margins than the flow's
+set eco_slew_margin 40
+set eco_setup_margin 0.3
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 report_mode_slack $slack_report "After repair, new wires estimated"
 detailed_placement
 lock_start PLACED
+unset_dont_touch $held
 unset_dont_touch $start_cells
 
 set changed {}

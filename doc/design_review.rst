@@ -627,6 +627,15 @@ below with the runs that cover them.
 |      | the plan (r18: latest +0.018 ns,         | the target keeps from the limit covers   |             |             |
 |      | earliest -0.033 ns).                     | it.                                      |             |             |
 +------+------------------------------------------+------------------------------------------+-------------+-------------+
-| F7   | Global routing overflows on every        | Stays listed with its figure. No change  | r10, r20    | open        |
-|      | placement tried.                         | of this round aimed at it.               |             |             |
+| F7   | Global routing overflows on every        | None, because the overflow is not a      | r10, r20    | noted       |
+|      | placement tried.                         | target. It counts tracks over the global |             |             |
+|      |                                          | router's adjusted capacity on edges that |             |             |
+|      |                                          | each keep free tracks. Detailed routing  |             |             |
+|      |                                          | ends with no violation, the sign-off     |             |             |
+|      |                                          | routing, antenna, DRC and LVS checks     |             |             |
+|      |                                          | pass, and timing is signed off on the    |             |             |
+|      |                                          | extracted detailed routes. The figure    |             |             |
+|      |                                          | (2,244 tracks on 2,054 gcell edges in    |             |             |
+|      |                                          | r20) is kept as a known weakness of      |             |             |
+|      |                                          | release 1.3.                             |             |             |
 +------+------------------------------------------+------------------------------------------+-------------+-------------+

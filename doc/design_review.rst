@@ -670,7 +670,7 @@ revision B testbench.
 |      | of whole cones back to registers adds about  |          | equal or opposite to the patched     | removed (r22), equivalence of  |
 |      | 1,700 cells, removes about 850 and gives     |          | ones, and its size and goals come    | the ECO netlist with the       |
 |      | each request address bit some 33 loads.      |          | from a trial (design specification,  | patched RTL (EQUIVALENT in     |
-|      |                                              |          | section 16.4).                       | r22)                           |
+|      |                                              |          | sections 16.3 and 16.6).             | r22)                           |
 +------+----------------------------------------------+----------+--------------------------------------+--------------------------------+
 | E3   | The router moves neighbouring wires and      | serious  | Every trunk net is held as fixed     | trunk wiring comparison with   |
 |      | trunks whatever their wire type, and the     |          | special wiring through the ECO's     | release 1.3 (373 nets          |

@@ -1468,3 +1468,262 @@ The planned responses to the known risks are listed below.
 | from its short edges.                          | length, a share of 1.5% for each level, and the    |
 |                                                | sign-off analysis fed at the strap ends.           |
 +------------------------------------------------+----------------------------------------------------+
+
+16. Revision B
+==============
+
+Revision B adds write protection to the inbound windows of release 1.3
+(commit 3eb09a1), so that the payload software can keep a region of the
+shared buffer, such as its code and tables, safe from remote writes. It is
+made as an ECO on release 1.3's layout after the ECO round. The RTL,
+testbench, reference model, SRAM models, constraints and design file of
+release 1.3 are locked, and every flow script of release 1.3 stays as it is,
+so that the flow still rebuilds release 1.3 exactly. The RTL and testbench
+changes are patches in ``eco/``, which the build applies to a copy under
+``build/irx_wp/src``. Revision B has its own sign-off configuration
+``irx_wp`` with the limits of release 1.3 (section 16.6).
+
+16.1 Change
+-----------
+
+What revision B changes at the registers and in the error codes is given in
+the Lisnaskea-IRX interface specification, sections 3.5 (Errors), 5.3
+(Windows), 7.3 (Window changes) and 9.1 (Changes from revision A). All of its
+logic lies in ``irx_window``. Each window gets a ``WP`` register behind its
+existing register clock gate, the selected window's ``WP`` is gathered like
+its end match, a request that can write the buffer is recognized by its
+type, code 6 joins the cause selection ahead of the translated request
+register, and bit 30 and the new ``ID`` join the register read multiplexer.
+A rejected request never enters the tracker, so the ordering protocol and
+its models (section 6) are unchanged.
+
+The register inputs whose data the change alters are listed below.
+
++------------------------------------------+------------------------------------------------+
+| Register                                 | Change                                         |
++==========================================+================================================+
+| ``window.stage_error[1]``, ``[2]``       | error code of the translated request, code 6   |
++------------------------------------------+------------------------------------------------+
+| ``window.answer_data[0]``, ``[1]``       | register read data, ``ID`` of revision B       |
++------------------------------------------+------------------------------------------------+
+| ``window.answer_data[30]``               | register read data, ``WP`` of ``WIN_CTRL``     |
++------------------------------------------+------------------------------------------------+
+| ``window.window[n].protect``             | 16 new registers, the ``WP`` bits              |
++------------------------------------------+------------------------------------------------+
+
+16.2 ECO stage
+--------------
+
+The ECO stage starts from release 1.3's database after the ECO round and
+from that layout's parasitics, extracted at ss, tt and ff as the checks
+extract them. It is deterministic at a fixed thread count and is run again
+only when the content of its inputs changes. Its steps are listed below.
+
+1. The patched copy is synthesized with the frozen synthesis script into
+   ``build/irx_wp/1_synth.v``.
+2. The cone script finds the register, macro and port inputs whose data
+   changes. The error code and register read data registers
+   (``window.stage_error``, ``window.answer_data``) are compared exactly by
+   a solver (z3), because a changed term such as one register address may
+   never show in simulation. Every other input is compared by simulation of
+   4,096 random patterns on every register, port and macro output. A change
+   outside the listed registers, or a register of release 1.3 that the
+   patched netlist lacks, stops the stage.
+3. Each changed cone is copied from the patched netlist back to cut points.
+   A cut point is a register, port or macro output, or a net of the release
+   1.3 layout that the solver proves equal to the patched net. A net proved
+   opposite is taken through a new inverter. Candidate nets are those with
+   the same simulated values, at most six for each net and polarity, and
+   they are proved one at a time. A proof left undecided after 120 s counts
+   as a difference.
+4. Fill is removed. Each patch cell is placed at the mean of its
+   connections, taking the nearest copy of each cut net. Each new register
+   joins the copy of its window's clock gate whose registers lie nearest,
+   sits among those registers and takes the scan enable of the nearest scan
+   flop. Gates of the old cones that drive nothing are removed.
+5. The new flops are stitched into the scan chains (section 16.4).
+6. Every start cell is locked and set dont_touch, and so is every net that
+   joins no patch cell, so only the patch and its new buffers are placed,
+   sized and legalized. Design, setup and hold repair run inside the
+   incremental global route, against both sign-off modes at every corner,
+   with the margins of section 16.5.
+7. The nets whose pins changed are routed again, with all 373 trunk nets
+   held as fixed special wiring. Antenna repair and its route follow, the
+   trunks are released, and fill is placed again before the layout is
+   written.
+
+A comparison of every trunk net's wiring with release 1.3 follows the stage
+and fails on any trunk net that changed, went missing or was added. It was
+seen to fail on one wire end moved by 0.01 um.
+
+Cut points are matched by function. A first attempt matched the structure
+of the frozen RTL's synthesis against that of the patched RTL and found
+8,969 changed sinks, because synthesis restructured the whole block around
+the change. Matching by function finds the 5 changed sinks of section 16.1.
+
+16.3 Size of the patch
+----------------------
+
+The size of the patch comes from the plan of trial r21, which r22 kept
+unchanged. Its figures are given below.
+
++------------------------------------------------+------------------------------------------+
+| Figure                                         | r21 and r22                              |
++================================================+==========================================+
+| changed sinks                                  | 5                                        |
++------------------------------------------------+------------------------------------------+
+| new registers                                  | 16                                       |
++------------------------------------------------+------------------------------------------+
+| cells copied from the patched netlist          | 199, of them 30 inverters for opposite   |
+|                                                | cut nets                                 |
++------------------------------------------------+------------------------------------------+
+| cut points at registers and macros             | 82                                       |
++------------------------------------------------+------------------------------------------+
+| cut points at nets proved equal                | 177                                      |
++------------------------------------------------+------------------------------------------+
+| cut points at nets proved opposite             | 30                                       |
++------------------------------------------------+------------------------------------------+
+| candidates refuted                             | 36                                       |
++------------------------------------------------+------------------------------------------+
+| solver comparisons                             | 310                                      |
++------------------------------------------------+------------------------------------------+
+
+Without the opposite matches the copy held 490 cells, the window compare
+logic in full, and a copy of whole cones back to the registers was estimated
+at about 1,700 cells (Lisnaskea-IRX design review, section 8, E2). The cone
+of ``window.stage_error[1]`` and ``[2]`` (114 cells, shared by both bits) still
+reaches the window base registers and the request's last address, because
+synthesis merged the window selection with the end match, so no net of the
+layout carries the selection alone.
+
+The layout of r22 removed 49 cells (27 of the old cones and 22 scan output
+buffers left without loads) and added 295 (199 copied cells, 16 registers
+and 80 repair buffers). It routed 648 nets again and moved no start cell.
+
+16.4 Scan chains
+----------------
+
+The 16 ``WP`` flops are scan flops like the rest. They join chain 0, the
+westmost ``core_clk`` chain, each in front of the nearest window unit flop
+of that chain. Each core chain then hands its surplus from its east end to
+the front of the next chain, 14, 11, 8, 5 and 3 flops from chains 0 to 4.
+The hand-over is made at the chain output gates, because a buffer on the
+way to a chain's last flop can also drive logic, and scan output buffers
+left without loads are removed. The 8 chains are kept, and their lengths
+are listed below.
+
++--------+----------------+--------------+--------------+
+| Chain  | Clock          | Release 1.3  | Revision B   |
++========+================+==============+==============+
+|      0 | ``core_clk``   |        2,043 |        2,045 |
++--------+----------------+--------------+--------------+
+|      1 | ``core_clk``   |        2,042 |        2,045 |
++--------+----------------+--------------+--------------+
+|      2 | ``core_clk``   |        2,043 |        2,046 |
++--------+----------------+--------------+--------------+
+|      3 | ``core_clk``   |        2,042 |        2,045 |
++--------+----------------+--------------+--------------+
+|      4 | ``core_clk``   |        2,043 |        2,045 |
++--------+----------------+--------------+--------------+
+|      5 | ``core_clk``   |        2,042 |        2,045 |
++--------+----------------+--------------+--------------+
+|      6 | ``link_clk``   |        1,303 |        1,303 |
++--------+----------------+--------------+--------------+
+|      7 | ``pclk``       |           91 |           91 |
++--------+----------------+--------------+--------------+
+
+The core chains differ by at most one flop, within the rule of two of
+section 13. The floorplan and chain check passed on the layout of r22 (53
+passed, 0 failed). That check reads placed layouts, so it ran on a copy of
+the DEF without signal wiring.
+
+16.5 Repair margins
+-------------------
+
+Trial r21 repaired the patch with the flow's margins, 10% on slew and
+capacitance and none on setup, on global-route estimates. Its sign-off run
+then found the misses below on the extracted routes.
+
++------------------------+--------------------------------+------------------------------------+
+| Check                  | r21                            | Cause                              |
++========================+================================+====================================+
+| data slew              | 22 pins, up to 1.375 ns        | a weak start gate drove a new load |
+|                        |                                | about 90 um away through a detour  |
++------------------------+--------------------------------+------------------------------------+
+| setup at ss            | -0.420 ns, 4 endpoints         | ``decode.stage_first[30]`` to      |
+|                        |                                | ``window.stage_error[2]``          |
++------------------------+--------------------------------+------------------------------------+
+| clock pin slew at tt   | 396.87 ps at                   | new flop far from its clock gate   |
+|                        | ``window.window[13].protect``, | copy                               |
+|                        | 25 pins over 150 ps            |                                    |
++------------------------+--------------------------------+------------------------------------+
+
+The patch's wires cross a crowded region, where the routes run longer than
+their estimates. The worst slew of r21 lay 38% over the 1.0 ns limit, so the
+patch is repaired with a slew and capacitance margin of 40%, and for the same
+reason with a setup margin of 0.3 ns. Hold keeps the ECO round's margin of
+0 ns. The clock pin slew is met by placement, since
+each new register now sits among the registers of its clock gate copy. Start
+cells and the nets that join no patch cell are dont_touch during repair, so
+the wider margins act on the patch alone. In r22 the worst setup path at ss
+after repair, on the estimates, was the one of release 1.3 into
+``payload.space_flag`` (+0.138 ns), and no path of the patch was the worst.
+
+16.6 Sign-off goals
+-------------------
+
+The sign-off configuration ``irx_wp`` includes the locked limits of release
+1.3 and points at the patched RTL and testbench and at the netlist, DEF and
+GDS of the ECO stage. Its frozen table starts from release 1.3's final
+layout and keeps the ports, pins, pin order, outline, placement and clock
+tree. Only what those items flag is excepted, each with its reason. These
+are the removed start cells and the 16 new clock sinks. Every own check of
+release 1.3 runs on the layout of revision B as well, together with the
+equivalence of the ECO netlist with the patched RTL and the trunk wiring
+comparison of section 16.2. The goals of ``irx_wp`` are derived from r22 and
+listed below.
+
++------------------------------+----------------+----------+
+| Goal                         | Limit          | r22      |
++==============================+================+==========+
+| cells added                  |            300 |      295 |
++------------------------------+----------------+----------+
+| cells removed                |             55 |       49 |
++------------------------------+----------------+----------+
+| start cells moved            |              0 |        0 |
++------------------------------+----------------+----------+
+| nets routed again            |            700 |      648 |
++------------------------------+----------------+----------+
+
+Each limit is a maximum. It lies a little above r22, by about 2% for cells
+added, 12% for cells removed and 8% for nets, so that a small change of
+repair passes while a patch that grows towards whole cones (about 1,700 cells
+added and 850 removed) fails. No start cell may move, because start cells
+are locked through legalization.
+
+16.7 Verification
+-----------------
+
+The testbench of revision B is release 1.3's with the bench patch applied.
+Its reference model judges ``WP`` and code 6, and the ``windows``,
+``errors`` and ``window_resets`` runs add every request type through a
+protected and an unprotected window, code ranking, overlapping and aliasing
+windows, ``WP`` changes in traffic, resets during a ``WP`` write and
+``ERROR_COUNT`` saturation. The design, bench, coverage and mutant checks
+of ``irx_wp`` gave the results below.
+
++----------------------------+----------------------------------------------------------+
+| Check                      | Result                                                   |
++============================+==========================================================+
+| design                     | 14 of 14 items                                           |
++----------------------------+----------------------------------------------------------+
+| bench                      | 12 runs, BENCH PASS                                      |
++----------------------------+----------------------------------------------------------+
+| coverage                   | 100% of lines (995 of 995) and branches (496 of 496)     |
++----------------------------+----------------------------------------------------------+
+| mutants                    | 30 of 30 caught, and 20 of 20 in control logic           |
++----------------------------+----------------------------------------------------------+
+| bench on release 1.3's RTL | every run fails, on ``ID`` in all of them and on         |
+|                            | behaviour in ``windows``, ``errors`` and                 |
+|                            | ``window_resets``                                        |
++----------------------------+----------------------------------------------------------+

@@ -587,3 +587,70 @@ do the clock-net slew, the insertion delay and the transition report. The
 DRC and LVS decks pass on the r20 layout, with the SRAM macros as black
 boxes. Timing and power through the SRAMs rest on their typical-only views,
 so those figures are estimates.
+
+10. Revision B
+==============
+
+Revision B adds write protection to the windows and is made as an ECO on the
+final layout of release 1.3 (design specification, section 16). The
+sections above describe release 1.3 and hold for revision B except where
+this section says otherwise. Their figures are those of r20.
+
+10.1 Chip top
+-------------
+
+Nothing changes at the ports, pins, outline or supplies. The frozen check of
+revision B's sign-off holds its layout to the ports, pins, pin order,
+outline, placement and clock tree of release 1.3, and the ECO changes no
+supply wire, so the pin table of section 3 and the straps of section 4.1
+hold for both revisions.
+
+10.2 Scan chains
+----------------
+
+The chains keep their pins, clocks and order of domains, and each core chain
+grows by 2 or 3 flops. The lengths of both revisions are listed below.
+
++--------+----------------+--------------+--------------+
+| Chain  | Clock          | Release 1.3  | Revision B   |
++========+================+==============+==============+
+|      0 | ``core_clk``   |        2,043 |        2,045 |
++--------+----------------+--------------+--------------+
+|      1 | ``core_clk``   |        2,042 |        2,045 |
++--------+----------------+--------------+--------------+
+|      2 | ``core_clk``   |        2,043 |        2,046 |
++--------+----------------+--------------+--------------+
+|      3 | ``core_clk``   |        2,042 |        2,045 |
++--------+----------------+--------------+--------------+
+|      4 | ``core_clk``   |        2,043 |        2,045 |
++--------+----------------+--------------+--------------+
+|      5 | ``core_clk``   |        2,042 |        2,045 |
++--------+----------------+--------------+--------------+
+|      6 | ``link_clk``   |        1,303 |        1,303 |
++--------+----------------+--------------+--------------+
+|      7 | ``pclk``       |           91 |           91 |
++--------+----------------+--------------+--------------+
+
+10.3 Software
+-------------
+
+Software sees three changes, which the interface specification gives in
+full (sections 3.5, 5.3 and 9.1). Each window has a write-protect bit
+``WP`` in ``WIN_CTRL`` bit 30, a write rejected by it is recorded with cause
+code 6, and ``ID`` reads 0x4952_5802 instead of 0x4952_5801, so software
+can tell the revisions apart. ``WP`` belongs to the window that a request
+selects and not to a region of the buffer. A region is therefore protected
+only when every enabled window that translates to it, and every
+lower-numbered enabled window that covers the addresses of those windows,
+has ``WP`` at 1 (interface specification, section 5.3). Release 1.3
+ignores writes to ``WIN_CTRL`` bit 30, so software written for it must
+write 0 there, or its windows become write protected on revision B.
+
+10.4 Views
+----------
+
+The views of revision B are built by ``make wp-handoff`` from the ECO
+layout in ``build/irx_wp`` (``8_wp.odb``, ``8_wp.def`` and ``8_wp.gds``)
+into ``build/irx_wp/handoff``. They carry the file names of section 2 and
+are checked in the same way, with the timing views compared against the
+sign-off run of revision B.

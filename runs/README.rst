@@ -105,6 +105,10 @@ the stage that gives the figure. Each run has a record in this folder.
 +-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
 | r20 | release 1.3, commit 3eb09a1   | sign-off    | +0.142   | 0        | +0.082   | 2,244    | 0   | 61,820 cells, 49.3%    |
 +-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r21 | revision B ECO, first trial   | partial     | -0.420   | -        | -        | -        | -   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r22 | revision B ECO, fixes         | ECO stage   | -        | -        | -        | -        | -   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
 
 Synthesis slack is timed with ideal clocks and with high-fanout nets still
 unbuffered, so it is far more pessimistic than a layout figure. The global
@@ -133,3 +137,7 @@ the sign-off command under ``SIGNOFF_FLAGS=--record``, against which every
 later whole run is compared. r13 reran only the ECO round and the steps
 after it on the layout of r12, so it was not a release run, and its
 overflow is that of r12.
+r21 and r22 ran the ECO stage of revision B on the layout of r20. The
+sign-off run of r21 stopped during DRC, and its WNS comes from that run,
+while its TNS, hold and overflow are not recorded. The figures of r22 are
+left open, because its sign-off run is recorded with release 1.4.

@@ -35,7 +35,7 @@ SYNTH_STAGES  := $(BUILD)/synth_stages
 
 include tools/tools.mk
 
-.PHONY: all synth ci-checks equiv equiv-final early bench mutants model ci signoff clean FORCE
+.PHONY: all synth ci-checks equiv equiv-final early bench mutants model ci signoff signoff-irx clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -158,15 +158,23 @@ ci: bench mutants synth place ci-checks check-floorplan equiv early
 # A release run adds SIGNOFF_FLAGS=--record, which writes runs/signoff.csv
 SIGNOFF_FLAGS :=
 
+# Release 1.3 is signed off first and revision B after it, whatever the
+# first verdict. Either failure fails the run.
+signoff:
+	@$(MAKE) signoff-irx; release=$$?; $(MAKE) signoff-wp; revision_b=$$?; \
+	  echo "signoff: release 1.3 status $$release, revision B status $$revision_b"; \
+	  test $$release -eq 0 -a $$revision_b -eq 0
+
 # The sign-off command has a line of its own, without $(MAKE), so that a
 # dry run (make -n) prints it instead of running it.
-signoff: $(ECO_GDS)
+signoff-irx: $(ECO_GDS)
 	@mkdir -p $(CHECKS)
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(CHECKS)/$(TOP); echo $$? > $(CHECKS)/$(TOP).status
 	$(MAKE) -k equiv-final handoff handoff-check check-floorplan own-checks sim-checks four-state-netlist SIM_PLACE_DEF=$(BUILD)/7_eco.def; checks=$$?; \
 	status=$$(cat $(CHECKS)/$(TOP).status); test "$$status" = 0 -a $$checks -eq 0
 
 clean:
-	rm -rf $(BUILD) $(CHECKS)
+	rm -rf $(BUILD) $(WP_BUILD) $(CHECKS)
 
 include flow/handoff.mk
+include eco/revision_b.mk

@@ -150,7 +150,7 @@ model:
 # ----------------------------------------------------------------------------
 
 # Under make -k a failed step leaves the others running.
-ci: bench mutants synth place ci-checks check-floorplan equiv early
+ci: bench mutants synth place ci-checks check-floorplan equiv early ci-wp
 
 # The sign-off command judges the layout after the ECO round. The project's
 # own checks and the hand-off views follow it, on the same layout, whatever

@@ -45,7 +45,7 @@ ifneq ($(WP_RULES),off)
 include flow/eco_wp.mk
 
 .PHONY: wp-source wp-synth wp-equiv wp-layout-checks wp-floorplan wp-sim-checks wp-handoff wp-checks \
-        signoff-wp
+        signoff-wp ci-wp wp-bench wp-mutants
 
 # ----------------------------------------------------------------------------
 # Patched copy of the RTL, testbench and design file
@@ -132,5 +132,16 @@ signoff-wp: $(WP_GDS) $(WP_SYNTH)
 	signoff run $(WP_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(WP_SIGNOFF); echo $$? > $(WP_SIGNOFF).status
 	$(MAKE) -k wp-checks; checks=$$?; \
 	status=$$(cat $(WP_SIGNOFF).status); test "$$status" = 0 -a $$checks -eq 0
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci-wp: wp-bench wp-mutants
+
+wp-bench: wp-source
+	signoff run $(WP_CONFIG) --only lock,design,bench,coverage --out $(WP_SIGNOFF).bench
+
+wp-mutants: wp-source
+	signoff run $(WP_CONFIG) -j $(THREADS) --only mutants --out $(WP_SIGNOFF).mutants
 
 endif

@@ -45,7 +45,7 @@ ifneq ($(WP_RULES),off)
 include flow/eco_wp.mk
 
 .PHONY: wp-source wp-synth wp-equiv wp-layout-checks wp-floorplan wp-sim-checks wp-handoff wp-checks \
-        signoff-wp ci-wp wp-bench wp-mutants
+        signoff-wp ci-wp wp-bench wp-mutants release-checksums
 
 # ----------------------------------------------------------------------------
 # Patched copy of the RTL, testbench and design file
@@ -143,5 +143,13 @@ wp-bench: wp-source
 
 wp-mutants: wp-source
 	signoff run $(WP_CONFIG) -j $(THREADS) --only mutants --out $(WP_SIGNOFF).mutants
+
+# ----------------------------------------------------------------------------
+# Checksums of release 1.3's final layout
+# ----------------------------------------------------------------------------
+# The content stamps hold the thread count, so this is run with the count of
+# the release run (THREADS=8). Any other count builds release 1.3 again.
+release-checksums: $(WP_START_GDS)
+	@sha256sum $(WP_START_DEF) $(WP_START_GDS)
 
 endif

@@ -3,7 +3,6 @@
 # ============================================================================
 
 WP_STAMPS     := $(WP_BUILD)/stamps
-WP_LOGS       := $(WP_BUILD)/logs
 WP_PLAN       := $(WP_BUILD)/eco_plan.tcl
 WP_SPEF_DIR   := $(WP_BUILD)/parasitics
 START_NETLIST := $(BUILD)/7_eco.v

@@ -531,6 +531,35 @@ foreach index $core_chains {
 }
 set count [llength $core_chains]
 set old_exits {}
+set scan_buffers {}
+
+# Start cells can't be buffered by repair, so a new scan wire longer than
+# scan_buffer_reach gets a row of new buffers, which repair can size
+set scan_buffer_reach 150.0
+set scan_buffer_cell sky130_fd_sc_hd__buf_4
+proc buffered_join {net iterm prefix} {
+  set from [net_source $net]
+  set to [center [$iterm getInst]]
+  set reach [expr {round($::scan_buffer_reach * $::dbu)}]
+  set stages [expr {int(ceil(double([distance $from $to]) / $reach)) - 1}]
+  set master [[ord::get_db] findMaster $::scan_buffer_cell]
+  set buffers {}
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set share [expr {double($stage) / ($stages + 1)}]
+    set x [expr {round([lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0]))}]
+    set y [expr {round([lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1]))}]
+    set buffer [odb::dbInst_create [block] $master "${prefix}_$stage"]
+    set output [odb::dbNet_create [block] "${prefix}_${stage}_net"]
+    join_net [$buffer findITerm A] $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+    set net $output
+  }
+  join_net $iterm $net
+  return $buffers
+}
 for {set position 0} {$position < $count - 1} {incr position} {
   set index [lindex $core_chains $position]
   set next_index [lindex $core_chains [expr {$position + 1}]]
@@ -566,11 +595,30 @@ for {set position 0} {$position < $count - 1} {incr position} {
   if {$gate eq "NULL"} {
     error "no scan output gate for chain $index"
   }
-  set gate_input [$gate findITerm A]
-  lappend old_exits [[$gate_input getNet] getName]
-  lappend edited_nets [[$gate_input getNet] getName] [$kept_net getName] [$input_net getName] [$last_net getName]
-  $gate_input disconnect
-  join_net $gate_input $kept_net
+  # The buffers that lead only to the gate stay on the path, and the first
+  # of them takes the new last flop
+  set element [$gate findITerm A]
+  while 1 {
+    set driver [net_driver [$element getNet]]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set loads [llength [[$element getNet] getBTerms]]
+    foreach iterm [[$element getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads != 1 || [$inst findITerm A] eq "NULL" || ![passes_scan [$inst findITerm A]]} {
+      break
+    }
+    set element [$inst findITerm A]
+  }
+  lappend old_exits [[$element getNet] getName]
+  lappend edited_nets [[$element getNet] getName] [$kept_net getName] [$input_net getName] [$last_net getName]
+  $element disconnect
+  lappend scan_buffers {*}[buffered_join $kept_net $element "eco_wp_scan_$index"]
   [$first_moved findITerm SCD] disconnect
   join_net [$first_moved findITerm SCD] $input_net
   [$head findITerm SCD] disconnect
@@ -626,11 +674,16 @@ foreach inst [[block] getInsts] {
 set start_cells [get_cells $start_names]
 set_dont_touch $start_cells
 
-# Nets that join no patch cell are left alone too, so that repair works only
-# on the patch and the start nets that now reach it
+# Nets that join no patch cell and were not rewired are left alone too, so
+# that repair works only on the patch, the scan nets that the rebalance
+# moved and the start nets that now reach the patch
+set edited [dict create]
+foreach name $edited_nets {
+  dict set edited $name 1
+}
 set held_nets {}
 foreach net [[block] getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [dict exists $edited [$net getName]]} {
     continue
   }
   set joined 0

@@ -19,8 +19,14 @@ gds   = "build/irx_wp/8_wp.gds"
 [frozen]
 start  = "build/irx/7_eco.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "revision B is a functional ECO on the final layout of release 1.3, which adds the write-protect logic of the window unit and nothing else, so the ports, pins, outline, placed cells and clock tree of that release must stay as they are"
-except = []
+reason = "revision B adds the write-protect logic of the window unit as an ECO on the final layout of release 1.3, so that layout's ports, pins, outline, placement and clock tree stay. Excepted are the gates of the old cones of window.stage_error[1:2] and window.answer_data[0], [1] and [30], which the ECO removes once nothing reads them (build/irx_wp/reports/eco_wp_removed.txt), and the 16 WP registers, new sinks of their windows' existing clock gates"
+except = [
+  "_036019_", "_036085_", "_036086_", "_036091_", "_036092_", "_036129_", "_036130_", "_036131_",
+  "_036132_", "_036944_", "_036945_", "_036948_", "_036949_", "_036953_", "_036956_", "_036957_",
+  "_036958_", "_040481_", "_040483_", "_040485_", "rebuffer18271", "rebuffer19392", "rebuffer7304",
+  "rebuffer7337", "rebuffer8078", "rebuffer8379", "remap20185",
+  "window.window*.protect$_DFFE_PP0P_"
+]
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -156,6 +162,28 @@ sources.VGND = [
   ["met5",   10.92, 1240.57], ["met5", 5640.18, 1240.57],
   ["met5",   10.92, 1262.08], ["met5", 5640.18, 1262.08],
 ]
+
+# The integration notes give the block 1.5% of the supply for its own drop
+[[goal]]
+figure = "ir_drop_pct"
+max    = 1.5
+
+# Size of the ECO, from its trial (design specification, revision B)
+[[goal]]
+figure = "cells_added"
+max    = 360
+
+[[goal]]
+figure = "cells_removed"
+max    = 30
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 760
 
 # ----------------------------------------------------------------------------
 # Ports beyond the specification's functional budgets

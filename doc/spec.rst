@@ -1538,15 +1538,17 @@ only when the content of its inputs changes. Its steps are listed below.
    as a difference.
 4. Fill is removed. Each patch cell is placed at the mean of its
    connections, taking the nearest copy of each cut net. Each new register
-   joins the copy of its window's clock gate whose registers lie nearest,
-   sits among those registers and takes the scan enable of the nearest scan
+   joins a copy of its window's clock gate, of those whose registers lie
+   within 60 um of the nearest the strongest with the fewest registers, sits
+   among that copy's registers and takes the scan enable of the nearest scan
    flop. Gates of the old cones that drive nothing are removed.
 5. The new flops are stitched into the scan chains (section 16.4).
 6. Every start cell is locked and set dont_touch, and so is every net that
-   joins no patch cell, so only the patch and its new buffers are placed,
-   sized and legalized. Design, setup and hold repair run inside the
-   incremental global route, against both sign-off modes at every corner,
-   with the margins of section 16.5.
+   joins no patch cell and was not rewired by the chain rebalance, so only
+   the patch, the rebalanced scan nets and new buffers are placed, sized and
+   legalized. Design, setup and hold repair run inside the incremental
+   global route, against both sign-off modes at every corner, with the
+   margins and wire estimates of section 16.5.
 7. The nets whose pins changed are routed again, with all 373 trunk nets
    held as fixed special wiring. Antenna repair and its route follow, the
    trunks are released, and fill is placed again before the layout is
@@ -1607,10 +1609,14 @@ The 16 ``WP`` flops are scan flops like the rest. They join chain 0, the
 westmost ``core_clk`` chain, each in front of the nearest window unit flop
 of that chain. Each core chain then hands its surplus from its east end to
 the front of the next chain, 14, 11, 8, 5 and 3 flops from chains 0 to 4.
-The hand-over is made at the chain output gates, because a buffer on the
-way to a chain's last flop can also drive logic, and scan output buffers
-left without loads are removed. The 8 chains are kept, and their lengths
-are listed below.
+The path from a chain's last flop to its output gate starts on the flop's
+output net, which also drives logic, and continues through buffers that
+lead only to the gate. The first of those buffers is moved to the new last
+flop, so that no buffer that drives logic changes (r21 moved one, and
+changed ``bank_unit[0].unit.access_compare[8]``). A new wire longer than
+150 um gets a row of new buffers, because repair can't buffer between start
+cells (r22 left 9.6 ns of slew on such wires). The 8 chains are kept, and
+their lengths are listed below.
 
 +--------+----------------+--------------+--------------+
 | Chain  | Clock          | Release 1.3  | Revision B   |

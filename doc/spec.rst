@@ -1538,9 +1538,8 @@ only when the content of its inputs changes. Its steps are listed below.
    as a difference.
 4. Fill is removed. Each patch cell is placed at the mean of its
    connections, taking the nearest copy of each cut net. Each new register
-   joins a copy of its window's clock gate, of those whose registers lie
-   within 60 um of the nearest the strongest with the fewest registers, sits
-   among that copy's registers and takes the scan enable of the nearest scan
+   joins the copy of its window's clock gate whose registers lie nearest,
+   sits among those registers and takes the scan enable of the nearest scan
    flop. Gates of the old cones that drive nothing are removed.
 5. The new flops are stitched into the scan chains (section 16.4).
 6. Every start cell is locked and set dont_touch, and so is every net that
@@ -1548,7 +1547,7 @@ only when the content of its inputs changes. Its steps are listed below.
    the patch, the rebalanced scan nets and new buffers are placed, sized and
    legalized. Design, setup and hold repair run inside the incremental
    global route, against both sign-off modes at every corner, with the
-   margins and wire estimates of section 16.5.
+   margins of section 16.5.
 7. The nets whose pins changed are routed again, with all 373 trunk nets
    held as fixed special wiring. Antenna repair and its route follow, the
    trunks are released, and fill is placed again before the layout is

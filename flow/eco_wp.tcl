@@ -265,45 +265,24 @@ proc sink_center {name} {
 set cell_names [dict keys $specs]
 settle $cell_names 20
 
-# A new register joins a copy of its window's clock gate and sits among that
-# copy's registers, so that its clock wire stays short. Of the copies whose
-# registers lie within clock_copy_reach of the nearest, the strongest with
-# the fewest registers is taken, since one more sink on a weak copy put three
-# clock pins over the slew limit at tt (r22). The other patch cells then
-# settle round the registers.
-set clock_copy_reach [expr {round(60.0 * $dbu)}]
-proc gate_strength {net} {
-  set strength 1
-  regexp {_([0-9]+)$} [[[net_driver [find_net $net]] getInst] getMaster] getName] -> strength
-  return $strength
-}
-proc sink_count {net} {
-  set count 0
-  foreach iterm [[find_net $net] getITerms] {
-    if {![$iterm isOutputSignal]} {
-      incr count
-    }
-  }
-  return $count
-}
+# A new register joins the copy of its window's clock gate whose registers
+# lie nearest, and sits among them, so that its clock wire stays short.
+# The other patch cells then settle round it.
 set register_names [lmap inst $registers {$inst getName}]
 foreach name $register_names {
   set here [dict get $place $name]
-  set options {}
+  set best ""
   foreach candidate [lindex [dict get [dict get $specs $name] CLK] 1] {
     set point [sink_center $candidate]
-    lappend options [list $candidate $point [distance $point $here] [gate_strength $candidate] [sink_count $candidate]]
-  }
-  set nearest [lindex [lsort -integer -index 2 $options] 0 2]
-  set close {}
-  foreach option $options {
-    if {[lindex $option 2] <= $nearest + $clock_copy_reach} {
-      lappend close $option
+    set reach [distance $point $here]
+    if {$best eq "" || $reach < $best_reach} {
+      set best $candidate
+      set best_point $point
+      set best_reach $reach
     }
   }
-  set best [lindex [lsort -integer -decreasing -index 3 [lsort -integer -index 4 [lsort -integer -index 2 $close]]] 0]
-  dict set specs $name [dict replace [dict get $specs $name] CLK [list net [lindex $best 0]]]
-  dict set place $name [lindex $best 1]
+  dict set specs $name [dict replace [dict get $specs $name] CLK [list net $best]]
+  dict set place $name $best_point
 }
 set gates {}
 foreach name $cell_names {
@@ -724,12 +703,6 @@ set_dont_touch $held
 lock_start LOCKED
 detailed_placement
 report_mode_slack $slack_report "Patch placed, before repair"
-
-# The patch's new wires are estimated at twice the kit's signal wire values
-# (met1 of the platform's RC set-up), because its routes cross a crowded
-# region: in r23 a net of 62 um between its pins was routed over 150 um and
-# left 1.226 ns of slew. Start nets keep their extracted parasitics.
-set_wire_rc -signal -resistance [expr {2 * 8.929e-04}] -capacitance [expr {2 * 1.72375e-04}]
 
 # The patch's wires cross a crowded region, where the routes run longer than
 # the estimates, so its nets are repaired with wider margins than the flow's

@@ -168,7 +168,9 @@ sources.VGND = [
 figure = "ir_drop_pct"
 max    = 1.5
 
-# Size of the ECO, from its trial (design specification, revision B)
+# Size of the ECO, from its trial r23 (design specification, section 16.6).
+# Rerouted nets count every net whose wiring the router changed, its
+# neighbours included, not only the nets that the stage released.
 [[goal]]
 figure = "cells_added"
 max    = 360
@@ -183,7 +185,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 760
+max    = 1800
 
 # ----------------------------------------------------------------------------
 # Ports beyond the specification's functional budgets

@@ -1565,11 +1565,11 @@ the change. Matching by function finds the 5 changed sinks of section 16.1.
 16.3 Size of the patch
 ----------------------
 
-The size of the patch comes from the plan of trial r21, which r22 kept
-unchanged. Its figures are given below.
+The size of the patch comes from the plan of trial r21, which every later
+trial kept unchanged. Its figures are given below.
 
 +------------------------------------------------+------------------------------------------+
-| Figure                                         | r21 and r22                              |
+| Figure                                         | r21 to r25                               |
 +================================================+==========================================+
 | changed sinks                                  | 5                                        |
 +------------------------------------------------+------------------------------------------+
@@ -1597,9 +1597,10 @@ reaches the window base registers and the request's last address, because
 synthesis merged the window selection with the end match, so no net of the
 layout carries the selection alone.
 
-The layout of r22 removed 49 cells (27 of the old cones and 22 scan output
-buffers left without loads) and added 295 (199 copied cells, 16 registers
-and 80 repair buffers). It routed 648 nets again and moved no start cell.
+The layout of r23, which is revision B's, removed the 27 gates of the old
+cones and added 333 cells: the 199 copied cells, 16 registers, 86 repair
+buffers and 32 buffers on the rebalanced scan wires. It released 686 nets
+for routing and moved no start cell.
 
 16.4 Scan chains
 ----------------
@@ -1667,12 +1668,19 @@ The patch's wires cross a crowded region, where the routes run longer than
 their estimates. The worst slew of r21 lay 38% over the 1.0 ns limit, so the
 patch is repaired with a slew and capacitance margin of 40%, and for the same
 reason with a setup margin of 0.3 ns. Hold keeps the ECO round's margin of
-0 ns. The clock pin slew is met by placement, since
-each new register now sits among the registers of its clock gate copy. Start
-cells and the nets that join no patch cell are dont_touch during repair, so
-the wider margins act on the patch alone. In r22 the worst setup path at ss
-after repair, on the estimates, was the one of release 1.3 into
-``payload.space_flag`` (+0.138 ns), and no path of the patch was the worst.
+0 ns. Each new register sits among the registers of its clock gate copy,
+which brought the clock pin slew from 396.87 ps to 164.5 ps. Start cells and
+the nets that join no patch cell are dont_touch during repair, so the wider
+margins act on the patch alone.
+
+These margins are not enough everywhere. The sign-off run of r23 met setup
+at ss by +0.021 ns on a path of the patch, but left one net of the patch at
+1.226 ns of slew (a 62 um net routed over about 150 um) and three clock pins
+at 164.5 ps at tt on a weak clock gate copy with one more sink. Twice the
+kit's wire values on the estimates (r24) misled setup repair into giving up
+(-0.682 ns at sign-off), and a bound on wire length (r25) reached the start
+nets and added 591 buffers, so both were rejected. These misses stand open
+(``runs/r24_eco_repair_trials.rst``).
 
 16.6 Sign-off goals
 -------------------
@@ -1685,26 +1693,27 @@ tree. Only what those items flag is excepted, each with its reason. These
 are the removed start cells and the 16 new clock sinks. Every own check of
 release 1.3 runs on the layout of revision B as well, together with the
 equivalence of the ECO netlist with the patched RTL and the trunk wiring
-comparison of section 16.2. The goals of ``irx_wp`` are derived from r22 and
-listed below.
+comparison of section 16.2. The goals of ``irx_wp`` are derived from the sign-off run of r23 and listed
+below.
 
 +------------------------------+----------------+----------+
-| Goal                         | Limit          | r22      |
+| Goal                         | Limit          | r23      |
 +==============================+================+==========+
-| cells added                  |            300 |      295 |
+| cells added                  |            360 |      333 |
 +------------------------------+----------------+----------+
-| cells removed                |             55 |       49 |
+| cells removed                |             30 |       27 |
 +------------------------------+----------------+----------+
 | start cells moved            |              0 |        0 |
 +------------------------------+----------------+----------+
-| nets routed again            |            700 |      648 |
+| nets rerouted                |          1,800 |    1,638 |
 +------------------------------+----------------+----------+
 
-Each limit is a maximum. It lies a little above r22, by about 2% for cells
-added, 12% for cells removed and 8% for nets, so that a small change of
-repair passes while a patch that grows towards whole cones (about 1,700 cells
-added and 850 removed) fails. No start cell may move, because start cells
-are locked through legalization.
+Each limit is a maximum, about 10% above r23, so that a small change of
+repair passes while a patch that grows towards whole cones (about 1,700
+cells added and 850 removed) fails. The frozen check counts every net whose
+wiring changed as rerouted, the neighbours that the router moved included,
+so that goal lies well above the 686 nets that the stage releases. No start
+cell may move, because start cells are locked through legalization.
 
 16.7 Verification
 -----------------

@@ -105,9 +105,15 @@ the stage that gives the figure. Each run has a record in this folder.
 +-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
 | r20 | release 1.3, commit 3eb09a1   | sign-off    | +0.142   | 0        | +0.082   | 2,244    | 0   | 61,820 cells, 49.3%    |
 +-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
-| r21 | revision B ECO, first trial   | partial     | -0.420   | -        | -        | -        | -   | -                      |
+| r21 | revision B ECO, first trial   | partial     | -0.420   | -        | -        | 399      | -   | -                      |
 +-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
-| r22 | revision B ECO, fixes         | ECO stage   | -        | -        | -        | -        | -   | -                      |
+| r22 | revision B ECO, fixes         | sign-off    | +0.044   | 0        | +0.082   | 456      | 0   | 62,068 cells, 49.0%    |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r23 | revision B, commit efa7d8b    | sign-off    | +0.021   | 0        | +0.082   | 451      | 0   | 62,131 cells, 49.0%    |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r24 | ECO trial, wires x2           | partial     | -0.682   | -1.271   | -        | 486      | -   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r25 | ECO trial, wire bound         | ECO stage   | -        | -        | -        | 600      | -   | -                      |
 +-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
 
 Synthesis slack is timed with ideal clocks and with high-fanout nets still
@@ -137,7 +143,8 @@ the sign-off command under ``SIGNOFF_FLAGS=--record``, against which every
 later whole run is compared. r13 reran only the ECO round and the steps
 after it on the layout of r12, so it was not a release run, and its
 overflow is that of r12.
-r21 and r22 ran the ECO stage of revision B on the layout of r20. The
-sign-off run of r21 stopped during DRC, and its WNS comes from that run,
-while its TNS, hold and overflow are not recorded. The figures of r22 are
-left open, because its sign-off run is recorded with release 1.4.
+r21 to r25 ran the ECO stage of revision B on the layout of r20. Their
+overflow is that of the ECO stage's incremental global route, counted over
+the nets that it released, and their WNS, TNS, hold, DRC and area come from
+their sign-off runs. The sign-off runs of r21 and r24 stopped during DRC,
+and r25 had none. r23 is revision B's layout.

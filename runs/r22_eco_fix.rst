@@ -22,26 +22,25 @@ cells and the 16 new flops, which were expected but not yet excepted.
 2. Fixes
 ========
 
-The fixes of commit d17034c are listed below.
+The ECO stage of commit d17034c, run by hand on release 1.3's database with
+the plan of r21, made these changes.
 
-- Each chain hands its surplus to the next at its output gate. Only the
-  gate's input moves to the new last flop, so no buffer that also drives
-  logic is touched. Scan output buffers left without loads are removed.
+- Each chain hands its surplus to the next at its output gate, whose input
+  alone moves to the new last flop, and scan output buffers left without
+  loads are removed.
 - Each new register sits among the registers of the nearest copy of its
   window's clock gate and is clocked by that copy.
 - The patch is repaired with a slew and capacitance margin of 40% and a
-  setup margin of 0.3 ns (design specification, section 16.5), and every
-  net that joins no patch cell is dont_touch while repair runs, as the start
-  cells are.
+  setup margin of 0.3 ns, and every net that joins no patch cell is
+  dont_touch while repair runs, as the start cells are.
 
-The removed start cells and the 16 new flops are excepted in the frozen
-table of ``irx_wp``, each with its reason.
+The frozen table of ``irx_wp`` excepted the 49 removed cells and the 16 new
+flops for this run.
 
 3. Figures
 ==========
 
-The chains were rebalanced as planned, and the layout stage gave the lines
-below::
+The layout stage gave the lines below::
 
    chain 0 hands 14 flops to chain 1
    chain 1 hands 11 flops to chain 2
@@ -49,49 +48,62 @@ below::
    chain 3 hands 5 flops to chain 4
    chain 4 hands 3 flops to chain 5
    ECO cells removed: 49
+   ECO cells new or resized: 295, start cells moved: 0
    Nets routed again: 648
    trunk_compare: 373 trunk nets in the start layout, 0 changed, 0 missing, 0 added
 
-The figures of r22 are listed below against r20 and r21. The setup figure of
-r22 is the ECO stage's own estimate after repair, on global routes, while
-those of r20 and r21 come from the sign-off command.
+The eqcheck job proved the netlist of the layout equal to the patched RTL
+(EQUIVALENT). The sign-off command, run whole on this layout, ended as
+below::
 
-+------------------------------+------------------+--------------------+--------------------------------+
-| Figure                       | r20              | r21                | r22                            |
-+==============================+==================+====================+================================+
-| Cells removed                | -                | 27                 | 49 (27 of the old cones, 22    |
-|                              |                  |                    | scan output buffers)           |
-+------------------------------+------------------+--------------------+--------------------------------+
-| Cells added                  | -                | 243 new or resized | 295 (199 copied, 16 registers, |
-|                              |                  |                    | 80 repair buffers)             |
-+------------------------------+------------------+--------------------+--------------------------------+
-| Nets routed again            | -                | 587                | 648                            |
-+------------------------------+------------------+--------------------+--------------------------------+
-| Start cells moved            | -                | 0                  | 0                              |
-+------------------------------+------------------+--------------------+--------------------------------+
-| Trunk nets changed           | -                | 0 of 373           | 0 of 373                       |
-+------------------------------+------------------+--------------------+--------------------------------+
-| Setup at ss                  | +0.142 ns        | -0.420 ns          | +0.138 ns estimated, at        |
-|                              |                  |                    | ``payload.space_flag``         |
-+------------------------------+------------------+--------------------+--------------------------------+
-| Equivalence with the RTL     | EQUIVALENT       | 1 register differs | EQUIVALENT, with the patched   |
-|                              |                  |                    | RTL                            |
-+------------------------------+------------------+--------------------+--------------------------------+
-| Core chain lengths           | 2,042 and 2,043  | -                  | 2,045 and 2,046                |
-+------------------------------+------------------+--------------------+--------------------------------+
-| Floorplan and chain check    | passed           | -                  | 53 passed, 0 failed            |
-+------------------------------+------------------+--------------------+--------------------------------+
+   FAIL  electrical   7 of 19 items passed
+           fail slew/func/ss_100C_1v60: 38 pins over; worst scan_out_gate_2/A 9.622 ns (at most 1), ...
+           fail capacitance/func/ss_100C_1v60: 7 pins over; worst bank_unit[1].unit.queue_entry[2].record[142]$_DFF_P_/Q 626.4 fF ...
+   FAIL  clocks       20 of 22 items passed
+           fail slew/func/tt_025C_1v80: 163.45 ps (at most 150), window.window[13].protect$_DFFE_PP0P_/CLK; 3 of 13665 pins over
+   SIGNOFF FAIL irx_wp (not signed off): 28 passed; failed: clocks, electrical, record
 
-The worst path after repair is the one of release 1.3 into
-``payload.space_flag``, and no path of the patch is the worst. A functional
-comparison of the ECO netlist with release 1.3's netlist found differences
-at the 5 changed sinks only. The floorplan and chain check reads placed
-layouts, so it ran on a copy of the DEF without signal wiring.
+Its figures are given below against release 1.3 (r20) and r21.
 
-4. Not checked
-==============
++----------------------------------+--------------------+--------------------+--------------------+
+| Figure                           | r20                | r21                | r22                |
++==================================+====================+====================+====================+
+| Setup at ss (func)               | +0.142 ns          | -0.420 ns          | +0.044 ns          |
++----------------------------------+--------------------+--------------------+--------------------+
+| Hold at ss, tt, ff               | +0.419, +0.181,    | -                  | +0.419, +0.181,    |
+|                                  | +0.082 ns          |                    | +0.082 ns          |
++----------------------------------+--------------------+--------------------+--------------------+
+| Data slew over 1.0 ns            | 0                  | 22 pins            | 38 pins            |
++----------------------------------+--------------------+--------------------+--------------------+
+| Clock pin slew at tt             | under 150 ps       | 396.87 ps          | 163.45 ps          |
++----------------------------------+--------------------+--------------------+--------------------+
+| Core-clock skew at ss (sign-off) | -                  | -                  | 0.484 ns           |
++----------------------------------+--------------------+--------------------+--------------------+
+| IR drop                          | 1.01%              | -                  | 1.01%              |
++----------------------------------+--------------------+--------------------+--------------------+
+| DRC, LVS                         | 0, clean           | not run            | 0, clean           |
++----------------------------------+--------------------+--------------------+--------------------+
+| Cells added, removed, moved      | -                  | 243, 27, 0         | 296, 49, 0         |
+| (frozen check)                   |                    |                    |                    |
++----------------------------------+--------------------+--------------------+--------------------+
+| Nets rerouted (frozen check)     | -                  | -                  | 1,697              |
++----------------------------------+--------------------+--------------------+--------------------+
+| Equivalence                      | EQUIVALENT         | 1 register differs | EQUIVALENT         |
++----------------------------------+--------------------+--------------------+--------------------+
 
-The sign-off run of r22 is recorded with release 1.4, with its setup, hold,
-slew, skew, trunk and transition reports, IR drop, DRC, LVS, the frozen
-check and the goals of ``irx_wp``. None of its figures is given here, and
-the scan shift simulation through the new chains is not recorded yet.
+The worst setup path of r22 is a path of the patch,
+``window.window[0].code[2]`` to ``window.stage_error[2]``. The slew and
+capacitance misses lie on the rebalanced scan nets: each chain output gate
+now hung directly on a flop far from it, and those nets joined no patch
+cell, so repair left them alone. The frozen check counts 1,697 rerouted
+nets against the 648 that the stage released, since the router also moves
+the wires of neighbouring nets.
+
+4. What followed
+================
+
+r23 keeps the scan output buffers, which lead only to the gate, and moves
+the first of them to the new last flop, with new buffers where the new wire
+is long, and takes the rebalanced scan nets out of the untouched set. The
+record figure failed because ``runs/signoff.csv`` has no row of ``irx_wp``
+yet. The own checks were not run on this layout.

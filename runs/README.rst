@@ -115,6 +115,8 @@ the stage that gives the figure. Each run has a record in this folder.
 +-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
 | r25 | ECO trial, wire bound         | ECO stage   | -        | -        | -        | 600      | -   | -                      |
 +-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r26 | ECO trial, stronger drives    | partial     | -0.071   | -0.071   | +0.082   | -        | -   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
 
 Synthesis slack is timed with ideal clocks and with high-fanout nets still
 unbuffered, so it is far more pessimistic than a layout figure. The global
@@ -147,4 +149,5 @@ r21 to r25 ran the ECO stage of revision B on the layout of r20. Their
 overflow is that of the ECO stage's incremental global route, counted over
 the nets that it released, and their WNS, TNS, hold, DRC and area come from
 their sign-off runs. The sign-off runs of r21 and r24 stopped during DRC,
-and r25 had none. r23 is revision B's layout.
+r25 had none, and r26's ran only the slack, electrical and clocks checks
+(its overflow was not read). r23 is revision B's layout.

@@ -2,9 +2,9 @@
 .. r24_eco_repair_trials.rst  Repair trials after r23, both rejected
 .. ============================================================================
 
-==============================================
-r24 and r25: repair trials after r23, rejected
-==============================================
+=============================================
+r24 to r26: repair trials after r23, rejected
+=============================================
 
 1. Cause
 ========
@@ -58,6 +58,16 @@ above the goals.
 | Data slew over 1.0 ns          | 4 pins       | 3 pins       | not run      |
 +--------------------------------+--------------+--------------+--------------+
 
+A third trial, r26, ran from a copy of the flow folder with the clock copy
+choice of r24, the kit's wire values, and every weak patch cell whose output
+spans more than 40 um between pins taken one drive stronger (105 cells,
+then 81 repair buffers, 328 cells new or resized, 684 nets released). Its
+sign-off run of the slack, electrical and clocks checks cleared the data
+slew (the electrical check found nothing under its pending row) but missed
+setup at ss by 0.071 ns (``decode.stage_first[30]`` to
+``window.stage_error[2]``), and its clocks check stayed open. It was not
+taken into the flow, for lack of a run of the other checks.
+
 3. Outcome
 ==========
 
@@ -66,4 +76,4 @@ the layout of revision B. The slew and clock pin misses of r23 stay open in
 ``signoff/pending``. A fix that neither misreads the patch's setup paths nor
 reaches the start nets is still to be found: buffering the one long net of
 the patch on the extracted routes, and a clock gate copy with room for one
-more sink, are the next trials.
+more sink, are the next trials, and r26's stronger drives are the closest so far.

@@ -166,11 +166,12 @@ incremental route of r23 read 451 tracks on 366 edges.
 ## Building and testing
 
 The test command is `bash .ci/run`, which installs what it needs and runs
-`make ci`: the lock, design and bench checks of the sign-off command with
+`make -k -j3 ci`: the lock, design and bench checks of the sign-off command with
 mutants, synthesis, placement with scan, the post-placement checks for
 unconstrained endpoints, unmatched constraints, illegal macros and unconnected
 supplies, the placement check, the equivalence of the placed netlist with the
-RTL, and the early sign-off run on the placed layout.
+RTL, the early sign-off run on the placed layout, and revision B's lock,
+design, bench, coverage and mutant checks on its patched copy.
 
 | Target | What it does |
 |---|---|
@@ -183,13 +184,23 @@ RTL, and the early sign-off run on the placed layout.
 | `make sim-checks` | NREAD latency, atomic rate, four-state and scan-shift simulations |
 | `make own-checks` | trunk, transition, clock, delay cell, macro supply via, aging derate, gate-copy and clock review reports on the final layout |
 | `make check-floorplan` | outline, floorplan, pin, macro, chain and layer targets on the placed layout |
+| `make signoff-irx`, `make signoff-wp` | the release 1.3 part and the revision B part of `make signoff`, which runs both and fails if either fails |
+| `make wp-source`, `make wp-synth` | the patched copy under `build/irx_wp/src` (fails if a patch does not apply) and its synthesis with the frozen script |
+| `make wp-plan`, `make wp-layout` | the cone plan and the ECO layout of revision B, with its GDS |
+| `make wp-checks` | every own check of release 1.3 on revision B's layout, the trunk wiring comparison with release 1.3, the equivalence of the ECO netlist with the patched RTL and the hand-off views of revision B |
+| `make ci-wp` | the lock, design, bench, coverage and mutant checks of `irx_wp` on the patched copy (part of `make ci`) |
+| `make THREADS=8 release-checksums` | the sha256 of release 1.3's final DEF and GDS |
 
 Every own check has a `-bad` target that runs it on an altered input and
 passes only if the check fails there.
 
 The project needs the installed sign-off command `signoff` (configured in
 `signoff/irx.toml`, with the locked limits in `signoff/irx.limits.toml` and
-open items in `signoff/pending`), OpenROAD, KLayout, Verilator and Python 3.
+open items in `signoff/pending`; revision B in `signoff/irx_wp.toml`),
+OpenROAD, KLayout, Verilator, Python 3, `patch`, and the SMT solver z3 (Debian
+package `z3`) for revision B's cone script. The build's content stamps hold
+the thread count, so `make signoff` and the release 1.3 targets are run with
+`THREADS=8`, the count of the release run r20.
 The synthesis, place-and-route, simulation and equivalence tools, their
 versions and the step each runs are listed in [tools/README.rst](tools/README.rst).
 `build/` holds every generated file and is never committed.

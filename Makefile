@@ -158,10 +158,15 @@ ci: bench mutants synth place ci-checks check-floorplan equiv early ci-wp
 # A release run adds SIGNOFF_FLAGS=--record, which writes runs/signoff.csv
 SIGNOFF_FLAGS :=
 
-# Release 1.3 is signed off first and revision B after it, whatever the
-# first verdict. Either failure fails the run.
-signoff:
-	@$(MAKE) signoff-irx; release=$$?; $(MAKE) signoff-wp; revision_b=$$?; \
+# Both layouts are built first. Release 1.3 and revision B are then signed
+# off side by side, since most of each sign-off run is one DRC job; release
+# 1.3's output goes to a log that is printed after both end. Either failure
+# fails the run.
+signoff: $(ECO_GDS) $(WP_GDS) $(WP_SYNTH)
+	@mkdir -p $(CHECKS)
+	@$(MAKE) signoff-irx > $(CHECKS)/signoff-irx.log 2>&1 & irx=$$!; \
+	  $(MAKE) signoff-wp; revision_b=$$?; wait $$irx; release=$$?; \
+	  echo "=== release 1.3 ($(CHECKS)/signoff-irx.log)"; cat $(CHECKS)/signoff-irx.log; \
 	  echo "signoff: release 1.3 status $$release, revision B status $$revision_b"; \
 	  test $$release -eq 0 -a $$revision_b -eq 0
 

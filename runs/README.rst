@@ -117,6 +117,10 @@ the stage that gives the figure. Each run has a record in this folder.
 +-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
 | r26 | ECO trial, stronger drives    | partial     | -0.071   | -0.071   | +0.082   | -        | -   | -                      |
 +-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r27 | release 1.4 run, 19b5449      | sign-off    | +0.063   | 0        | +0.082   | -        | 0   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r28 | ECO trial, repair on routes   | partial     | -0.113   | -        | +0.082   | -        | -   | -                      |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
 
 Synthesis slack is timed with ideal clocks and with high-fanout nets still
 unbuffered, so it is far more pessimistic than a layout figure. The global
@@ -150,4 +154,9 @@ overflow is that of the ECO stage's incremental global route, counted over
 the nets that it released, and their WNS, TNS, hold, DRC and area come from
 their sign-off runs. The sign-off runs of r21 and r24 stopped during DRC,
 r25 had none, and r26's ran only the slack, electrical and clocks checks
-(its overflow was not read). r23 is revision B's layout.
+(its overflow was not read). r27 is the release run of release 1.4 on a
+clean checkout of commit 19b5449; it signed release 1.3 off again and gave
+revision B's layout of that commit. Its overflow and cell count were not
+read. r28 ran the ECO stage and a repair round from a copy of the flow
+folder; its WNS is the extracted one before the repair round, which stopped
+(``runs/r28_route_repair_trial.rst``).

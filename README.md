@@ -11,7 +11,7 @@ one flat hardened level on sky130hd with ten sky130 SRAM macros.
 
 ![Routed layout of irx revision B](doc/irx_wp_layout.png)
 
-The routed layout of revision B (run r23), drawn by `flow/image.tcl` at a
+The routed layout of revision B (release run r27), drawn by `flow/image.tcl` at a
 resolution of 5 um a pixel. Release 1.3's layout is `doc/irx_layout.png`.
 
 ## Status
@@ -30,49 +30,65 @@ folder, gave `1_synth.v`, `3_place.def`, `4_cts.def`, `4_skew.def`,
 the ECO round is sha256 a8cc10b6fdbdb4cfb5fc5c3b493c15b5b9fb1cab8ff72f19a3dd6337d916cac3
 (`make THREADS=8 release-checksums`), as in r20.
 
-**Revision B (planned release 1.4), not signed off.** Revision B adds a
+**Release 1.4 (revision B), not signed off.** Revision B adds a
 write-protect bit to each inbound window (interface specification, revision
 B, section 9.1). It is made as an ECO on release 1.3's final layout: the
 RTL and testbench changes are patches in `eco/` that make applies to a copy,
 a scripted stage copies the changed cones of the patched synthesis into the
 layout, cut at nets proved equal, with every start cell locked and every
 trunk held, and `signoff/irx_wp.toml` signs it off with the same locked
-limits and a `[frozen]` table (design specification, section 16). Its
-sign-off run r23 (`make THREADS=8 signoff-wp` at commit efa7d8b, whose ECO
-stage the head rebuilds byte for byte) gave **SIGNOFF FAIL (27 passed;
-failed: clocks, electrical, goals, record)** (`runs/r23_eco_signoff.rst`).
-Its one failed goal, rerouted nets, had been set from the stage's own count
-of released nets (760) while the frozen check counts every net whose wiring
-changed (1,638). Reset from r23's figure to 1,800, the frozen and goal
-checks run again on the same layout met all four goals of the ECO's size
-(the other goals need a whole run's figures, and r23 met them). Release 1.4 has not been made: its release run, `make
-signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of the release
-commit, has not been run.
+limits and a `[frozen]` table (design specification, section 16). Release
+1.4 is commit 19b5449. Its release run r27 (`make signoff THREADS=8
+SIGNOFF_FLAGS=--record` on a clean checkout of exactly that commit with an
+empty build folder, `runs/r27_release.rst`) signed release 1.3 off again
+(**SIGNOFF PASS, 28 passed**, final DEF byte for byte r20's, every own check
+passed) and gave for revision B **SIGNOFF FAIL (25 passed; failed: frozen,
+electrical, goals, record; open: clocks)**. The electrical and record
+failures only say that their pending rows matched nothing any more (the
+data slew of r23 did not occur, and the run wrote the `irx_wp` rows of
+`runs/signoff.csv`); those rows are gone from `signoff/pending`. Every own
+check on revision B's layout passed in r27, the transition report included.
+
+r27's ECO layout is not r23's. The cone script gives each solver comparison
+a time limit, and under the load of a trial running beside the release run
+one comparison was left undecided; an undecided comparison counts as a
+difference, so the cone was copied further back: 110 start cells removed
+instead of 27. The ECO netlist is still EQUIVALENT to the patched RTL, but
+the frozen table's except list and the removed-cell goal were written for
+r23's plan. The plan therefore depends on the machine's load (see the known
+weaknesses).
 
 Open items of revision B, each in `signoff/pending` with its figure and cause:
 
-| Item | Figure (r23) | Cause |
+| Item | Figure (r27) | Cause |
 |---|---|---|
-| `irx_wp:electrical` | 4 data pins at 1.226 ns against 1.0 ns, at ss | one net of the patch, 62 um between its pins, routed over about 150 um round the crowded window region |
-| `irx_wp:clocks` | 3 clock pins at 164.5 ps against 150 ps, at tt | one weak clock gate copy (`sdlclkp_1`) of window 13 with the `WP` register as a third sink |
-| `irx_wp:record` | no row of `irx_wp` in `runs/signoff.csv` | recorded only by a release run |
-| `wp_transition_report` (own check) | the same 4 pins at 1.226 ns at ss | as `irx_wp:electrical` |
+| `irx_wp:clocks` | 3 clock pins at 165.8 ps against 150 ps, at tt (164.5 ps in r23) | one weak clock gate copy (`sdlclkp_1`) of window 13 with the `WP` register as a third sink |
+| `irx_wp:frozen` | placement: 83 removed cells outside the except list | the undecided solver comparison above |
+| `irx_wp:goals` | 110 cells removed against at most 30 | the same |
 
-Three repair trials after r23 were rejected (`runs/r24_eco_repair_trials.rst`):
-the last, r26, cleared the data slew but missed setup at ss by 0.071 ns.
+Trials after r23 were rejected (`runs/r24_eco_repair_trials.rst`,
+`runs/r28_route_repair_trial.rst`): r26 cleared the data slew but missed
+setup at ss by 0.071 ns; r28 read -0.113 ns at ss on its extracted routes
+and a repair round on them regained +0.081 ns on its estimates, but stopped
+when legalization moved cells that it had not locked.
 
-Closed for revision B in r23: function (bench with mutants and coverage on
+Closed for revision B in r23, and again in r27 except frozen placement and the removed-cell goal: function (bench with mutants and coverage on
 the patched copy), size, structure, equivalence with the patched synthesis,
 RTL match, gate-level simulation, crossings, frozen (ports, pins, pin order,
 outline, placement and clock tree of release 1.3, 0 start cells moved),
 placement, antenna, macros, grid, routing, parasitics, slack and corners in
 both modes (setup +0.021 ns at ss), SDC, constraints and exceptions, power,
 IR drop with its 1.5% goal, DRC and LVS; the trunk wiring, identical to
-release 1.3 on all 373 trunk nets; and, from the own checks on r23's layout, the trunk report (0 wires off the rule on 373 nets), the clock report (skew, insertion delay and clock slew at ss, tt and ff), the delay cell, macro supply via, aging derate, gate-copy and clock review checks, the floorplan and chain check (53 passed), the scan chain list and scan shift through all 8 chains, four-state on RTL and netlist, NREAD latency and atomic rate, equivalence of the ECO netlist with the patched RTL (eqcheck, EQUIVALENT) and the hand-off views with their checks. The transition report at ss fails on the same 4 pins as the electrical check.
+release 1.3 on all 373 trunk nets; and, from the own checks on r23's layout, the trunk report (0 wires off the rule on 373 nets), the clock report (skew, insertion delay and clock slew at ss, tt and ff), the delay cell, macro supply via, aging derate, gate-copy and clock review checks, the floorplan and chain check (53 passed), the scan chain list and scan shift through all 8 chains, four-state on RTL and netlist, NREAD latency and atomic rate, equivalence of the ECO netlist with the patched RTL (eqcheck, EQUIVALENT) and the hand-off views with their checks. In r23 the transition report at ss failed on the same 4 pins as the electrical check; in r27 it passed at ss, tt and ff.
 
 Known weaknesses:
 
-- Revision B's setup margin at ss is +0.021 ns, on a path of the patch
+- The cone script's solver comparisons have a time limit, so the ECO plan,
+  and with it the layout of revision B, depends on the machine's load: r23
+  and a rebuild this session gave one plan, the release run r27 another
+  (`runs/r27_release.rst`). A limit on the solver's work would make it
+  repeat; it has not been made.
+- Revision B's setup margin at ss is +0.063 ns in r27 (+0.021 ns in r23), on a path of the patch
   (`window.window[0].code[2]` to `window.stage_error[2]`), where release 1.3
   had +0.142 ns. The patch's error code goes through a copy of part of the
   window compare, because synthesis merged the window selection with the
@@ -127,17 +143,18 @@ Known weaknesses:
 ## Targets and results
 
 The figures below come from the release run r20 for release 1.3 and from
-the sign-off run r23 and the own checks on its layout for revision B. Runs
+the release run r27 and the own checks on its layout for revision B (release 1.4);
+r23's figures, where they differ, are in `runs/r27_release.rst`. Runs
 and their records are in `runs/`.
 
-| Target | Required | Release 1.3 (r20) | Revision B (r23) |
+| Target | Required | Release 1.3 (r20) | Revision B (r27) |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C with aging derate | 12.5 ns, slack >= 0 | +0.142 ns (worst into `payload.space_flag`) | +0.021 ns (worst into `window.stage_error[2]`) |
+| Core clock, setup at ss 1.60 V 100 C with aging derate | 12.5 ns, slack >= 0 | +0.142 ns (worst into `payload.space_flag`) | +0.063 ns (worst into `window.stage_error[2]`) |
 | Link and APB clocks, setup at ss | 16 ns, 40 ns | +1.526 ns, +9.127 ns (own clock report) | +1.526 ns, +9.124 ns (own clock report) |
 | Hold at ss, tt, ff | slack >= 0 | +0.419, +0.181, +0.082 ns | +0.419, +0.181, +0.082 ns |
 | Shift mode, 20 MHz | slack >= 0 | +20.22 ns setup, +0.082 ns hold | +20.21 ns setup, +0.082 ns hold |
-| Data transition | 1.0 ns | 0.885 ns worst at ss, 0 over | 1.226 ns at ss, 4 pins over (missed); tt 0.673, ff 0.415 ns |
-| Clock transition | 0.5 ns (clock pins 150 ps at tt in sign-off) | 0.424 ns at ss, 0.261 tt, 0.186 ff | 0.424 ns at ss, 0.261 tt, 0.186 ff (own report); 3 clock pins at 164.5 ps at tt (missed) |
+| Data transition | 1.0 ns | 0.885 ns worst at ss, 0 over | 0.885 ns worst at ss, 0 over; tt 0.554, ff 0.382 ns |
+| Clock transition | 0.5 ns (clock pins 150 ps at tt in sign-off) | 0.424 ns at ss, 0.261 tt, 0.186 ff | 0.424 ns at ss, 0.261 tt, 0.186 ff (own report); 3 clock pins at 165.8 ps at tt (missed) |
 | Max fanout, capacitance | 16, Liberty limits | 0 violations | 0 violations |
 | Core-clock skew | 0.6 ns | 0.524 ss, 0.362 tt, 0.264 ff | 0.524 ss, 0.362 tt, 0.264 ff (own report on 12,291 sinks) |
 | Core-clock insertion delay | under 3.5 ns | 2.702 to 3.226 ss, 1.473 to 1.835 tt, 0.984 to 1.248 ff | 2.702 to 3.226 ss, 1.473 to 1.835 tt, 0.984 to 1.248 ff |
@@ -149,10 +166,10 @@ and their records are in `runs/`.
 | NREAD latency, ingress to egress FIFO | 11 core cycles | 10 (header written in cycle 9) | 10 (header written in cycle 9) |
 | Atomics per bank | one every 3 cycles | 3 | 3 |
 | Outline | die area at most 7,209,200 um2 | 5,651.10 x 1,275.68 um, 7,208,995 um2 | same (frozen) |
-| Utilization | 46% at the freeze | 49.3% after the ECO round's legalization | 49.0% (sign-off count) |
-| Placed instances | about 36,000 (estimate) | 61,820 at tracker depth 16 | 62,131 (sign-off count) |
-| ECO size (goals of `irx_wp`) | cells added at most 360, removed at most 30, moved 0, nets rerouted at most 1,800 | - | 333 added, 27 removed, 0 moved, 1,638 nets rerouted |
-| Scan chains | 8, balanced within 2 | 2,042 and 2,043 (core), 1,303, 91 | 2,045 and 2,046 (core), 1,303, 91; chain check 53 passed, scan shift through all 8 chains passed |
+| Utilization | 46% at the freeze | 49.3% after the ECO round's legalization | 49.0% (sign-off count of r23; not read in r27) |
+| Placed instances | about 36,000 (estimate) | 61,820 at tracker depth 16 | 62,131 (sign-off count of r23; not read in r27) |
+| ECO size (goals of `irx_wp`) | cells added at most 360, removed at most 30, moved 0, nets rerouted at most 1,800 | - | 325 added, 110 removed (missed), 0 moved, 1,608 nets rerouted (r23: 333, 27, 0, 1,638) |
+| Scan chains | 8, balanced within 2 | 2,042 and 2,043 (core), 1,303, 91 | 2,045 and 2,046 (core), 1,303, 91; chain check passed, scan shift through all 8 chains passed |
 | DRC, LVS, antenna | clean | 0 markers, clean, 0 nets | 0 markers, clean, 0 nets |
 | Equivalence with the RTL | proven | placed (CI) and final netlists EQUIVALENT | ECO netlist EQUIVALENT to the patched RTL (eqcheck; sign-off equivalence and RTL checks pass) |
 | Mutants, coverage | 85% and 70%, 90% | mutant and coverage checks pass | 30 of 30 and 20 of 20 control; 100% lines and branches |
@@ -161,7 +178,7 @@ and their records are in `runs/`.
 Paths and power through the SRAMs rest on their typical-only views, so those
 figures are estimates. Global-route overflow is not a target (its limit reads
 none); r20 read 2,244 tracks on 2,054 gcell edges, and the ECO stage's
-incremental route of r23 read 451 tracks on 366 edges.
+incremental route of r23 read 451 tracks on 366 edges (not read in r27).
 
 ## Building and testing
 

@@ -683,7 +683,10 @@ revision B testbench.
 |      | leaves the cells that it adds unrouted.      |          | global route, followed by the        | LVS checks of ``irx_wp``       |
 |      |                                              |          | detailed route, antenna repair with  | (r23), router's check 0        |
 |      |                                              |          | its route, extraction and the        | violations after the trunks    |
-|      |                                              |          | checks, then fill.                   | were released (r21)            |
+|      |                                              |          | checks, then fill. The repair round  | were released (r21, r29)       |
+|      |                                              |          | on the extracted routes works the    |                                |
+|      |                                              |          | same way inside its own incremental  |                                |
+|      |                                              |          | global route (r29).                  |                                |
 +------+----------------------------------------------+----------+--------------------------------------+--------------------------------+
 | E5   | Added data cells and hold buffers are not    | minor    | Only what the kept items flag is     | frozen check of ``irx_wp``     |
 |      | start cells, so listing them as exceptions   |          | excepted, each with its reason, and  | (r23). r21 moved no start cell |

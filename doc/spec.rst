@@ -1534,12 +1534,18 @@ only when the content of its inputs changes. Its steps are listed below.
    1.3 layout that the solver proves equal to the patched net. A net proved
    opposite is taken through a new inverter. Candidate nets are those with
    the same simulated values, at most six for each net and polarity, and
-   they are proved one at a time. A proof left undecided after 120 s counts
-   as a difference.
+   they are proved one at a time. Each proof is bounded by the solver's
+   resource count (2,000,000,000 units, about 50 times the most that a
+   decided proof of the plan used), not by time, and its input is written in
+   a fixed order, so the plan is the same on every run and load. A proof
+   left undecided at that bound counts as a difference; a proof still
+   running after an hour stops the stage.
 4. Fill is removed. Each patch cell is placed at the mean of its
    connections, taking the nearest copy of each cut net. Each new register
-   joins the copy of its window's clock gate whose registers lie nearest,
-   sits among those registers and takes the scan enable of the nearest scan
+   joins a copy of its window's clock gate whose registers lie within 60 um
+   of the nearest copy's registers, taking among those the copy whose clock
+   pins have the least slew on the start layout (section 16.5). It sits
+   among that copy's registers and takes the scan enable of the nearest scan
    flop. Gates of the old cones that drive nothing are removed.
 5. The new flops are stitched into the scan chains (section 16.4).
 6. Every start cell is locked and set dont_touch, and so is every net that
@@ -1550,8 +1556,17 @@ only when the content of its inputs changes. Its steps are listed below.
    margins of section 16.5.
 7. The nets whose pins changed are routed again, with all 373 trunk nets
    held as fixed special wiring. Antenna repair and its route follow, the
-   trunks are released, and fill is placed again before the layout is
-   written.
+   trunks are released, and the routed layout is written before fill
+   (``8_wp_route``).
+8. The routes of ``8_wp_route`` are extracted at ss, tt and ff as the checks
+   extract them. A repair round (``flow/eco_wp_fix.tcl``) times that layout
+   on those parasitics in both sign-off modes and repairs slew,
+   capacitance, setup and hold on the patch's combinational cells alone,
+   with the margins of section 16.5. Every other cell, the 16 new
+   registers included, is locked and dont_touch, and so is every net that
+   joins no patch cell. The nets whose pins or cells changed are routed
+   again with the trunks held as in step 7, and fill is placed before the
+   layout is written.
 
 A comparison of every trunk net's wiring with release 1.3 follows the stage
 and fails on any trunk net that changed, went missing or was added. It was
@@ -1566,10 +1581,11 @@ the change. Matching by function finds the 5 changed sinks of section 16.1.
 ----------------------
 
 The size of the patch comes from the plan of trial r21, which every later
-trial kept unchanged. Its figures are given below.
+trial kept unchanged except r27, whose solver comparison timed out (section
+16.2, step 3). Its figures are given below.
 
 +------------------------------------------------+------------------------------------------+
-| Figure                                         | r21 to r25                               |
+| Figure                                         | r21 to r26, r28 to r30                   |
 +================================================+==========================================+
 | changed sinks                                  | 5                                        |
 +------------------------------------------------+------------------------------------------+
@@ -1597,10 +1613,12 @@ reaches the window base registers and the request's last address, because
 synthesis merged the window selection with the end match, so no net of the
 layout carries the selection alone.
 
-The layout of r23, which is revision B's, removed the 27 gates of the old
-cones and added 333 cells: the 199 copied cells, 16 registers, 86 repair
-buffers and 32 buffers on the rebalanced scan wires. It released 686 nets
-for routing and moved no start cell.
+The layout of r29, which is revision B's, removed the 27 gates of the old
+cones and added 377 cells: the 199 copied cells, 16 registers, 86 repair
+buffers and 32 buffers on the rebalanced scan wires of the first ECO step
+(333 cells, 695 nets released for routing), and 43 buffers of the repair
+round on the extracted routes (52 cells new or changed, 101 nets routed
+again). It moved no start cell.
 
 16.4 Scan chains
 ----------------
@@ -1679,8 +1697,22 @@ at ss by +0.021 ns on a path of the patch, but left one net of the patch at
 at 164.5 ps at tt on a weak clock gate copy with one more sink. Twice the
 kit's wire values on the estimates (r24) misled setup repair into giving up
 (-0.682 ns at sign-off), and a bound on wire length (r25) reached the start
-nets and added 591 buffers, so both were rejected. These misses stand open
+nets and added 591 buffers, so both were rejected
 (``runs/r24_eco_repair_trials.rst``).
+
+Two changes close these misses (r28, r29). First, a new register no longer
+takes the nearest copy of its clock gate, but the copy with the least clock
+pin slew among those whose registers lie within 60 um of the nearest's; for
+window 13 this is ``gate_cell_copy_8`` (0.1515 ns at ss before the new
+sink) in place of the ``sdlclkp_1`` copy 10 (0.1864 ns). Second, the
+routed patch is extracted and repaired once more on those parasitics, with
+a slew and capacitance margin of 20%, a setup margin of 0.1 ns and the hold
+margin of 0 ns, since the wires are now known except for the few that the
+round changes. In r29 the extracted routes gave -0.113 ns of setup at ss
+(``window.stage_error[2]``); the round added 2 buffers for slew and 41 for
+setup and resized 4 cells, which read +0.111 ns on its estimates, and the
+sign-off command measured +0.0998 ns on the final routes, no data slew over
+the limit and 136.43 ps as the worst clock pin slew at tt.
 
 16.6 Sign-off goals
 -------------------
@@ -1693,26 +1725,27 @@ tree. Only what those items flag is excepted, each with its reason. These
 are the removed start cells and the 16 new clock sinks. Every own check of
 release 1.3 runs on the layout of revision B as well, together with the
 equivalence of the ECO netlist with the patched RTL and the trunk wiring
-comparison of section 16.2. The goals of ``irx_wp`` are derived from the sign-off run of r23 and listed
-below.
+comparison of section 16.2. The goals of ``irx_wp`` are derived from the
+trial r29, checked by the sign-off command's frozen and goal checks, and
+listed below.
 
 +------------------------------+----------------+----------+
-| Goal                         | Limit          | r23      |
+| Goal                         | Limit          | r29      |
 +==============================+================+==========+
-| cells added                  |            360 |      333 |
+| cells added                  |            415 |      377 |
 +------------------------------+----------------+----------+
 | cells removed                |             30 |       27 |
 +------------------------------+----------------+----------+
 | start cells moved            |              0 |        0 |
 +------------------------------+----------------+----------+
-| nets rerouted                |          1,800 |    1,638 |
+| nets rerouted                |          1,970 |    1,792 |
 +------------------------------+----------------+----------+
 
-Each limit is a maximum, about 10% above r23, so that a small change of
+Each limit is a maximum, about 10% above r29, so that a small change of
 repair passes while a patch that grows towards whole cones (about 1,700
 cells added and 850 removed) fails. The frozen check counts every net whose
 wiring changed as rerouted, the neighbours that the router moved included,
-so that goal lies well above the 686 nets that the stage releases. No start
+so that goal lies well above the 796 nets that the two steps release. No start
 cell may move, because start cells are locked through legalization.
 
 16.7 Verification

@@ -454,12 +454,19 @@ class Design:
 # ----------------------------------------------------------------------------
 
 class Prover:
-    def __init__(self, solver, seconds, folder):
+    # Each comparison is bounded by the solver's resource count (rlimit),
+    # which counts work, not time, so the plan does not depend on the
+    # machine's load. A comparison that is still running after the wall
+    # guard stops the script instead of counting as a difference.
+    def __init__(self, solver, rlimit, wall, folder):
         self.solver = solver
-        self.seconds = seconds
+        self.rlimit = rlimit
+        self.wall = wall
         self.folder = folder
         self.functions = {}
         self.calls = 0
+        self.undecided = 0
+        self.most_work = 0
 
     def symbol(self, design, tag, net):
         if net in design.sources:
@@ -492,7 +499,11 @@ class Prover:
             if key not in self.functions:
                 self.functions[key] = smt_function(design.cells[master]["outputs"][pin])
             term = self.functions[key]
-            for input_pin in set(re.findall(r"\{(\w+)\}", term)):
+            # A fixed order, so that the solver reads the same file and does
+            # the same work on every run. Of the orders tried (r29), this one
+            # took the least work: 40 million units for the plan's hardest
+            # proof, against 1,051 million in ascending order.
+            for input_pin in sorted(set(re.findall(r"\{(\w+)\}", term)), reverse=True):
                 source = pins[input_pin][0] if input_pin in pins else "1'b0"
                 term = term.replace("{%s}" % input_pin, self.symbol(design, tag, source))
                 stack.append(source)
@@ -513,14 +524,26 @@ class Prover:
         path = os.path.join(self.folder, "compare.smt2")
         with open(path, "w") as handle:
             handle.write("\n".join(lines) + "\n")
-        result = subprocess.run([self.solver, "-smt2", "-T:%d" % self.seconds, path],
-                                capture_output=True, text=True)
-        answer = result.stdout.strip().split("\n")[0] if result.stdout else ""
-        if answer not in ("sat", "unsat"):
+        try:
+            result = subprocess.run([self.solver, "-smt2", "-st", "rlimit=%d" % self.rlimit, path],
+                                    capture_output=True, text=True, timeout=self.wall)
+        except subprocess.TimeoutExpired:
+            raise SystemExit("comparison of %s and %s still running after %d s: no plan" % (net_a, net_b, self.wall))
+        output = result.stdout.strip().split("\n") if result.stdout else []
+        answer = output[0] if output else ""
+        work = re.search(r":rlimit-count\s+(\d+)", result.stdout or "")
+        if answer in ("sat", "unsat"):
+            if not work:
+                raise SystemExit("no resource count in the solver's statistics for %s and %s" % (net_a, net_b))
+            self.most_work = max(self.most_work, int(work.group(1)))
+        elif answer == "unknown":
             # An undecided comparison is taken as a difference, so the cone
             # is copied further instead of cut there
-            print("undecided comparison of %s and %s: %s" % (net_a, net_b, answer or result.stderr.strip()))
+            self.undecided += 1
+            print("undecided comparison of %s and %s at the resource limit %d" % (net_a, net_b, self.rlimit))
             return False
+        else:
+            raise SystemExit("solver gave no answer for %s and %s: %s" % (net_a, net_b, result.stderr.strip() or result.stdout.strip()))
         return answer == "unsat"
 
 
@@ -576,7 +599,10 @@ def main():
     parser.add_argument("--ignore-ports", default="scan_out*")
     parser.add_argument("--clock-pins", default="CLK,clk0,clk1")
     parser.add_argument("--solver", default="z3")
-    parser.add_argument("--seconds", type=int, default=120)
+    parser.add_argument("--rlimit", type=int, default=2000000000,
+                        help="solver resource limit of one comparison")
+    parser.add_argument("--wall", type=int, default=3600,
+                        help="seconds after which a comparison stops the script")
     parser.add_argument("--output", required=True)
     parser.add_argument("--tcl", help="the plan as Tcl lists for the layout script")
     arguments = parser.parse_args()
@@ -588,7 +614,7 @@ def main():
         print("cells evaluated, %s: %d" % (label, design.simulate()))
     table = {}
     frozen.structure(table)
-    prover = Prover(arguments.solver, arguments.seconds, os.path.dirname(os.path.abspath(arguments.output)))
+    prover = Prover(arguments.solver, arguments.rlimit, arguments.wall, os.path.dirname(os.path.abspath(arguments.output)))
 
     # Layout nets by simulated value, and by structure with buffers skipped
     constants = {0, frozen.all}
@@ -790,6 +816,8 @@ def main():
         print("  %s" % entry["name"])
     print("cut points: %d at registers and macros, %d proved equal, %d proved opposite, %d candidates refuted, "
           "%d comparisons" % (cuts["register"], cuts["proved"], cuts["inverted"], cuts["refuted"], prover.calls))
+    print("solver resource limit of a comparison: %d; most used by a decided comparison: %d; undecided: %d"
+          % (prover.rlimit, prover.most_work, prover.undecided))
     print("cells copied from the patched netlist: %d" % len(new_cells))
     masters = {}
     for cell in new_cells:

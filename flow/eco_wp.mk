@@ -5,6 +5,11 @@
 WP_STAMPS     := $(WP_BUILD)/stamps
 WP_PLAN       := $(WP_BUILD)/eco_plan.tcl
 WP_SPEF_DIR   := $(WP_BUILD)/parasitics
+WP_ROUTE_DB   := $(WP_BUILD)/8_wp_route.odb
+WP_ROUTE_DEF  := $(WP_BUILD)/8_wp_route.def
+WP_ROUTE_SPEF := $(WP_BUILD)/route_parasitics
+WP_ROUTE_SPEFS := $(foreach corner,ss tt ff,$(WP_ROUTE_SPEF)/8_wp_route_$(corner).spef)
+WP_SESSION    := flow/eco_wp_session.tcl $(LATE_SETTINGS) flow/trunks.tcl tools/route_hook.tcl tools/route_check.tcl
 START_NETLIST := $(BUILD)/7_eco.v
 START_SPEFS   := $(foreach corner,ss tt ff,$(BUILD)/parasitics/7_eco_$(corner).spef)
 
@@ -40,13 +45,30 @@ $(BUILD)/parasitics/7_eco_%.spef: $(ECO_DB) checks/corner_session.tcl
 	@mkdir -p $(LOGS)
 	REPORT_CORNER=$* REPORT_DEF=$(BUILD)/7_eco.def $(CHECK_TOOL) checks/corner_session.tcl > $(LOGS)/extract_7_eco_$*.log 2>&1
 
+# The patch placed, repaired on estimates and routed, before fill
 $(WP_STAMPS)/layout.sha256: $(WP_PLAN) $(START_SPEFS) FORCE
-	$(call stamp,$(ECO_DB) $(START_SPEFS) $(WP_PLAN) $(LATE_SETTINGS) flow/eco_wp.tcl flow/trunks.tcl \
-	  tools/route_hook.tcl tools/route_check.tcl,$(PNR_VERSION) $(PNR))
+	$(call stamp,$(ECO_DB) $(START_SPEFS) $(WP_PLAN) flow/eco_wp.tcl $(WP_SESSION),$(PNR_VERSION) $(PNR))
 
-$(WP_DB): $(WP_STAMPS)/layout.sha256
+$(WP_ROUTE_DB): $(WP_STAMPS)/layout.sha256
 	@mkdir -p $(WP_LOGS)
 	$(PNR) flow/eco_wp.tcl 2>&1 | tee $(WP_LOGS)/8_wp.log; test $${PIPESTATUS[0]} -eq 0
+
+$(WP_ROUTE_DEF): $(WP_ROUTE_DB)
+
+# Parasitics of the ECO's routes, extracted as the checks do
+$(WP_ROUTE_SPEF)/8_wp_route_%.spef: $(WP_ROUTE_DB) checks/corner_session.tcl
+	@mkdir -p $(WP_LOGS)
+	rm -f $@
+	REPORT_CORNER=$* REPORT_DEF=$(WP_ROUTE_DEF) REPORT_SPEF_DIR=$(WP_ROUTE_SPEF) \
+	  $(CHECK_TOOL) checks/corner_session.tcl > $(WP_LOGS)/extract_route_$*.log 2>&1
+
+# Repair round on the extracted routes, routes of the changed nets and fill
+$(WP_STAMPS)/fix.sha256: $(WP_ROUTE_SPEFS) FORCE
+	$(call stamp,$(WP_ROUTE_DB) $(WP_ROUTE_SPEFS) flow/eco_wp_fix.tcl $(WP_SESSION),$(PNR_VERSION) $(PNR))
+
+$(WP_DB): $(WP_STAMPS)/fix.sha256
+	@mkdir -p $(WP_LOGS)
+	$(PNR) flow/eco_wp_fix.tcl 2>&1 | tee $(WP_LOGS)/8_wp_fix.log; test $${PIPESTATUS[0]} -eq 0
 
 $(WP_DEF) $(WP_NETLIST): $(WP_DB)
 

@@ -1,134 +1,16 @@
 # ============================================================================
-# eco_wp.tcl  Write-protect ECO on the release 1.3 layout
+# eco_wp.tcl  Write-protect ECO on the release 1.3 layout, up to its routes
 # ============================================================================
 
-set all_corners 1
-source [file join [file dirname [info script]] setup.tcl]
-
-set wp_dir      [setting_from_env IRX_WP_RESULTS [file join $root_dir build irx_wp]]
-set start_db    [setting_from_env IRX_WP_START [file join $results_dir 7_eco.odb]]
-set start_spefs [setting_from_env IRX_WP_SPEF [file join $results_dir parasitics]]
-set plan_file   [file join $wp_dir eco_plan.tcl]
-set reports_dir [file join $wp_dir reports]
-file mkdir $reports_dir
-
-# Test inputs keep the case analysis of each mode, as in the ECO round
-set sdc_test_inputs held
-read_db $start_db
-set ::env(IRX_TEST_INPUTS) $sdc_test_inputs
-read_sdc $sdc_file
-source $rc_script
-apply_dont_use
-set ::clock_tree_built 1
-source [file join $flow_dir trunks.tcl]
-source $plan_file
-
-set dbu [[block] getDbUnitsPerMicron]
-
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-# Place of a net's source: its driving cell, or its input pin
-proc net_source {net} {
-  set driver [net_driver $net]
-  if {$driver ne ""} {
-    return [center [$driver getInst]]
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  error "net [$net getName] has no source"
-}
-
-# Clock nets are dont_touch, which also stops a new sink from joining them
-proc join_net {iterm net} {
-  set held [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  $iterm connect $net
-  $net setDoNotTouch $held
-}
-
-proc find_net {name} {
-  set net [[block] findNet $name]
-  if {$net eq "NULL"} {
-    error "net $name is not in the layout"
-  }
-  return $net
-}
-
-# ----------------------------------------------------------------------------
-# Modes and parasitics
-# ----------------------------------------------------------------------------
-# Every sign-off mode is timed at once, so that hold repair for one mode
-# keeps the setup of the other
-set mode_scenes [dict create]
-set first_mode [lindex $eco_modes 0]
-foreach {mode sdc} $eco_modes {
-  set_mode $mode
-  dict for {corner lib} $corner_libs {
-    if {$mode eq $first_mode} {
-      dict set mode_scenes $mode $corner $corner
-    } else {
-      define_scene ${mode}_$corner -mode $mode -liberty [concat [list $lib] $sram_libs]
-      dict set mode_scenes $mode $corner ${mode}_$corner
-    }
-  }
-  read_sdc -mode $mode $sdc
-}
-source $rc_script
-
-proc report_mode_slack {report title} {
-  set channel [open $report a]
-  puts $channel $title
-  dict for {mode scenes} $::mode_scenes {
-    dict for {corner scene} $scenes {
-      foreach {check side} {setup max hold min} {
-        set paths [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack -group_path_count 1]
-        set worst [lindex $paths 0]
-        set endpoint [get_full_name [get_property $worst endpoint]]
-        puts $channel [format "  %-6s %-3s %-6s %8.3f  %s" $mode $corner $check [get_property $worst slack] $endpoint]
-      }
-    }
-  }
-  close $channel
-}
-
-foreach corner [dict keys $rc_rules] {
-  set spef [file join $start_spefs 7_eco_$corner.spef]
-  if {![file exists $spef]} {
-    error "no extracted parasitics for corner $corner: $spef"
-  }
-  dict for {mode scenes} $mode_scenes {
-    read_spef -corner [dict get $scenes $corner] $spef
-  }
-}
-set slack_report [file join $reports_dir eco_wp_slack.txt]
-file delete $slack_report
-report_mode_slack $slack_report "Release 1.3 layout"
+# The patch is placed, repaired on estimated wires and routed. The routed
+# layout is written before fill, so that its routes are extracted as the
+# checks do and eco_wp_fix.tcl repairs the patch on those parasitics.
+set session_stage start
+source [file join [file dirname [info script]] eco_wp_session.tcl]
 
 # ----------------------------------------------------------------------------
 # Start cells
 # ----------------------------------------------------------------------------
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 remove_fillers
 pad_clock_cells
 
@@ -265,25 +147,66 @@ proc sink_center {name} {
 set cell_names [dict keys $specs]
 settle $cell_names 20
 
-# A new register joins the copy of its window's clock gate whose registers
-# lie nearest, and sits among them, so that its clock wire stays short.
+# A new register joins a copy of its window's clock gate whose registers lie
+# within clock_copy_reach of the nearest copy's registers, and sits among
+# them, so that its clock wire stays short. Of those copies it takes the one
+# whose clock pins have the least slew on the start layout, so that the new
+# load goes to the copy with the most headroom under the clock slew limit.
 # The other patch cells then settle round it.
+set clock_copy_reach [expr {60 * $dbu}]
+proc clock_sink_slew {name} {
+  set worst 0.0
+  set net [find_net $name]
+  set found [get_nets [$net getName]]
+  set pins [get_pins -of_objects $found]
+  if {[llength $found] != 1 || [llength $pins] != [llength [$net getITerms]]} {
+    error "clock net $name: [llength $found] timing nets, [llength $pins] pins for [llength [$net getITerms]]"
+  }
+  foreach pin $pins {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} {
+      error "no slew on the clock pin [get_full_name $pin]"
+    }
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
 set register_names [lmap inst $registers {$inst getName}]
+set channel [open [file join $reports_dir eco_wp_clock_copies.txt] w]
 foreach name $register_names {
   set here [dict get $place $name]
-  set best ""
+  set reaches [dict create]
+  set nearest ""
   foreach candidate [lindex [dict get [dict get $specs $name] CLK] 1] {
     set point [sink_center $candidate]
     set reach [distance $point $here]
-    if {$best eq "" || $reach < $best_reach} {
-      set best $candidate
-      set best_point $point
-      set best_reach $reach
+    dict set reaches $candidate [list $reach $point]
+    if {$nearest eq "" || $reach < $nearest} {
+      set nearest $reach
     }
   }
+  set best ""
+  dict for {candidate entry} $reaches {
+    lassign $entry reach point
+    if {$reach > $nearest + $clock_copy_reach} {
+      continue
+    }
+    set slew [clock_sink_slew $candidate]
+    puts $channel [format "%s %s reach %.1f um slew %.4f" $name $candidate [expr {double($reach) / $dbu}] $slew]
+    if {$best eq "" || $slew < $best_slew} {
+      set best $candidate
+      set best_point $point
+      set best_slew $slew
+    }
+  }
+  puts $channel "$name takes $best"
   dict set specs $name [dict replace [dict get $specs $name] CLK [list net $best]]
   dict set place $name $best_point
 }
+close $channel
 set gates {}
 foreach name $cell_names {
   if {$name ni $register_names} {
@@ -771,34 +694,16 @@ close $channel
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
-# Route, antennas and fill
+# Routes and antennas
 # ----------------------------------------------------------------------------
-# Every trunk is held as special wiring through the routes and released
-# after them, so no trunk wire changes
-set trunk_nets [trunk_nets]
-foreach net $trunk_nets {
-  if {[dict exists $touched [$net getName]]} {
-    error "the ECO touches trunk net [$net getName]"
-  }
-}
-set trunk_route_options {}
-set route_hook [setting_from_env IRX_ROUTE_HOOK ""]
-if {$route_hook ne ""} {
-  source $route_hook
-}
-hold_trunks $trunk_nets $trunk_layers
-detailed_route -output_drc [file join $reports_dir eco_wp_drc.rpt] -verbose 1
-for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
-  repair_antennas $antenna_diode -ratio_margin $antenna_margin
-  detailed_route -output_drc [file join $reports_dir eco_wp_drc.rpt] -verbose 1
-}
-release_trunks $trunk_nets
-check_routes [file join $reports_dir eco_wp_drc.rpt]
-check_antennas -report_file [file join $reports_dir eco_wp_antennas.txt]
-filler_placement $fill_cells
-global_connect
-check_placement
+route_released $touched eco_wp
 
-write_db [file join $wp_dir 8_wp.odb]
-write_def [file join $wp_dir 8_wp.def]
-write_verilog [file join $wp_dir 8_wp.v]
+# The routed layout before fill, and the patch's cells, which the repair
+# round on extracted routes may size and move
+write_db [file join $wp_dir 8_wp_route.odb]
+write_def [file join $wp_dir 8_wp_route.def]
+set channel [open [file join $wp_dir 8_wp_route.cells] w]
+foreach inst $changed {
+  puts $channel [$inst getName]
+}
+close $channel

@@ -121,6 +121,8 @@ the stage that gives the figure. Each run has a record in this folder.
 +-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
 | r28 | ECO trial, repair on routes   | partial     | -0.113   | -        | +0.082   | -        | -   | -                      |
 +-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r29 | ECO trial, repair round       | partial     | +0.0998  | 0        | +0.082   | 4 tracks | -   | 377 added, 27 removed  |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
 
 Synthesis slack is timed with ideal clocks and with high-fanout nets still
 unbuffered, so it is far more pessimistic than a layout figure. The global
@@ -159,4 +161,8 @@ clean checkout of commit 19b5449; it signed release 1.3 off again and gave
 revision B's layout of that commit. Its overflow and cell count were not
 read. r28 ran the ECO stage and a repair round from a copy of the flow
 folder; its WNS is the extracted one before the repair round, which stopped
-(``runs/r28_route_repair_trial.rst``).
+(``runs/r28_route_repair_trial.rst``). r29 ran the ECO stage with the
+deterministic cone plan, the clock gate copy chosen by slew and the repair
+round on the extracted routes, then the sign-off command's slack,
+electrical, clocks, frozen and goal checks only; its overflow is that of the
+repair round's incremental global route (``runs/r29_repair_round.rst``).

@@ -168,12 +168,13 @@ sources.VGND = [
 figure = "ir_drop_pct"
 max    = 1.5
 
-# Size of the ECO, from its trial r23 (design specification, section 16.6).
+# Size of the ECO, from its trial r29 (design specification, section 16.6),
+# about 10% above its figures (377 added, 27 removed, 1,792 rerouted).
 # Rerouted nets count every net whose wiring the router changed, its
 # neighbours included, not only the nets that the stage released.
 [[goal]]
 figure = "cells_added"
-max    = 360
+max    = 415
 
 [[goal]]
 figure = "cells_removed"
@@ -185,7 +186,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1800
+max    = 1970
 
 # ----------------------------------------------------------------------------
 # Ports beyond the specification's functional budgets

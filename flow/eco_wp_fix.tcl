@@ -1,0 +1,176 @@
+# ============================================================================
+# eco_wp_fix.tcl  Repair round of the write-protect ECO on its extracted routes
+# ============================================================================
+
+# The patch's nets cross a crowded region, where the router takes longer ways
+# than the placement estimates foresee. This round times the ECO's routed
+# layout on the parasitics extracted from its routes, at every corner of both
+# sign-off modes, and repairs slew, capacitance, setup and hold on the patch
+# alone: every other cell is locked and dont_touch, and so is every net that
+# joins no patch cell. The nets that the repair changes are routed again,
+# then the layout is filled and written.
+set session_stage route
+source [file join [file dirname [info script]] eco_wp_session.tcl]
+
+# Margins of this round, on wires that are extracted except for the few
+# that repair adds or changes
+set fix_slew_margin  20
+set fix_setup_margin 0.1
+
+# ----------------------------------------------------------------------------
+# Cells and nets that the round may change
+# ----------------------------------------------------------------------------
+# The patch's combinational cells and buffers may be sized and moved. Its
+# registers, like every cell of release 1.3, stay where they are.
+set channel [open [file join $wp_dir 8_wp_route.cells] r]
+set patch [dict create]
+foreach name [split [string trim [read $channel]] "\n"] {
+  dict set patch $name 1
+}
+close $channel
+
+set status [dict create]
+set before [dict create]
+set held_names {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  dict set status $name [$inst getPlacementStatus]
+  dict set before $name [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $patch $name] && [$inst findITerm CLK] eq "NULL" && ![$inst isDoNotTouch]} {
+    $inst setPlacementStatus PLACED
+    continue
+  }
+  if {![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus LOCKED
+  }
+  if {![$inst isDoNotTouch]} {
+    lappend held_names $name
+  }
+}
+set held_cells [get_cells $held_names]
+set_dont_touch $held_cells
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set held_net_names {}
+set net_before [dict create]
+foreach net [[block] getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set joined 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $patch [[$iterm getInst] getName]]} {
+      set joined 1
+      break
+    }
+  }
+  if {$joined} {
+    dict set net_before [$net getName] [net_pins $net]
+  } else {
+    lappend held_net_names [$net getName]
+  }
+}
+set held_nets [get_nets $held_net_names]
+set_dont_touch $held_nets
+puts "Repair round: [dict size $patch] patch cells, [dict size $net_before] nets open to repair"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+pad_clock_cells
+global_route -start_incremental
+repair_design -slew_margin $fix_slew_margin -cap_margin $fix_slew_margin
+repair_timing -setup -setup_margin $fix_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+report_mode_slack $slack_report "After the repair round, changed wires estimated"
+detailed_placement
+
+unset_dont_touch $held_nets
+unset_dont_touch $held_cells
+dict for {name value} $status {
+  set inst [[block] findInst $name]
+  if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus $value
+  }
+}
+
+# Cells new, resized or moved in this round; no other cell may move
+set changed {}
+set moved {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend changed $inst
+    continue
+  }
+  lassign [dict get $before $name] master location
+  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
+    lappend changed $inst
+    if {![dict exists $patch $name] || [$inst findITerm CLK] ne "NULL"} {
+      lappend moved $name
+    }
+  }
+}
+set removed {}
+dict for {name entry} $before {
+  if {[[block] findInst $name] eq "NULL"} {
+    lappend removed $name
+    if {![dict exists $patch $name]} {
+      lappend moved $name
+    }
+  }
+}
+puts "Repair round: cells new, resized or moved [llength $changed], removed [llength $removed]"
+if {[llength $moved]} {
+  error "cells outside the patch changed: [lrange $moved 0 9]"
+}
+
+# Nets whose pins changed or whose cells changed are routed again
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name pins} $net_before {
+  set net [[block] findNet $name]
+  if {$net ne "NULL" && [net_pins $net] ne $pins} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "Repair round: nets routed again [dict size $touched]"
+set channel [open [file join $reports_dir eco_wp_fix_nets.txt] w]
+puts $channel [join [lsort [dict keys $touched]] "\n"]
+close $channel
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Routes, antennas and fill
+# ----------------------------------------------------------------------------
+route_released $touched eco_wp_fix
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db [file join $wp_dir 8_wp.odb]
+write_def [file join $wp_dir 8_wp.def]
+write_verilog [file join $wp_dir 8_wp.v]

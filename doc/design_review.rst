@@ -650,38 +650,40 @@ and the plan alone, with cases worked through the change, the ECO stage and
 its sign-off configuration ``irx_wp``. The IDs below belong to this review
 and are unrelated to E1 to E6 of section 6. Each finding is listed with its
 severity, the fix taken into the plan and the test or run that covers it.
-Runs r21 to r25 are the trials of the ECO stage, and a check named with r23
-belongs to the sign-off run of r23 or to the own checks on its layout. ``+test=windows`` is a run of the
+Runs r21 to r25, r28 and r29 are the trials of the ECO stage, r27 and r30
+the release runs of release 1.4, and a check named with r23 or r30 belongs
+to that run's sign-off or to the own checks on its layout. r30 gave
+revision B's layout and SIGNOFF PASS. ``+test=windows`` is a run of the
 revision B testbench.
 
 +------+----------------------------------------------+----------+--------------------------------------+--------------------------------+
 | ID   | Failing case                                 | Severity | Fix                                  | Test or run                    |
 +======+==============================================+==========+======================================+================================+
 | E1   | All 16 ``WP`` flops sit in the window unit   | serious  | The flops join the westmost          | floorplan and chain check on   |
-|      | at the west end. The chains are cut west to  |          | ``core_clk`` chain, and each core    | the ECO layout (r23, 53        |
-|      | east and hold 2,042 or 2,043 flops, so       |          | chain boundary moves east by that    | passed, spread 1), scan shift  |
-|      | adding each flop to its nearest chain gives  |          | chain's surplus, so every core chain | simulation through every chain |
-|      | a spread of 8 to 17 flops against the chain  |          | grows by 2 or 3 flops.               | (r23)                          |
+|      | at the west end. The chains are cut west to  |          | ``core_clk`` chain, and each core    | the ECO layout (r23 and r30,   |
+|      | east and hold 2,042 or 2,043 flops, so       |          | chain boundary moves east by that    | 53 passed, spread 1), scan     |
+|      | adding each flop to its nearest chain gives  |          | chain's surplus, so every core chain | shift simulation through every |
+|      | a spread of 8 to 17 flops against the chain  |          | grows by 2 or 3 flops.               | chain (r23, r30)               |
 |      | rule of 2, and a nearest choice can put a    |          |                                      |                                |
 |      | core flop on the ``pclk`` chain.             |          |                                      |                                |
 +------+----------------------------------------------+----------+--------------------------------------+--------------------------------+
 | E2   | The fan-in of the error code reaches back    | serious  | The patch is cut at nets of the      | cone plan of r21 (199 cells),  |
 |      | through both 16-window compares, so a copy   |          | release 1.3 layout that are proved   | goals on cells added and       |
-|      | of whole cones back to registers adds about  |          | equal or opposite to the patched     | removed (r23), equivalence of  |
+|      | of whole cones back to registers adds about  |          | equal or opposite to the patched     | removed (r30), equivalence of  |
 |      | 1,700 cells, removes about 850 and gives     |          | ones, and its size and goals come    | the ECO netlist with the       |
 |      | each request address bit some 33 loads.      |          | from a trial (design specification,  | patched RTL (EQUIVALENT in     |
-|      |                                              |          | sections 16.3 and 16.6).             | r23)                           |
+|      |                                              |          | sections 16.3 and 16.6).             | r23 and r30)                   |
 +------+----------------------------------------------+----------+--------------------------------------+--------------------------------+
 | E3   | The router moves neighbouring wires and      | serious  | Every trunk net is held as fixed     | trunk wiring comparison with   |
 |      | trunks whatever their wire type, and the     |          | special wiring through the ECO's     | release 1.3 (373 nets          |
-|      | trunk line runs through the window region,   |          | routing and released after it.       | unchanged in r21 to r23),      |
+|      | trunk line runs through the window region,   |          | routing and released after it.       | unchanged in r21 to r23, r30), |
 |      | so the ECO's route can move trunk wires of   |          |                                      | seen to fail on one wire end   |
 |      | release 1.3.                                 |          |                                      | moved by 0.01 um, trunk report |
-|      |                                              |          |                                      | on the ECO layout (r23)        |
+|      |                                              |          |                                      | on the ECO layout (r23, r30)   |
 +------+----------------------------------------------+----------+--------------------------------------+--------------------------------+
 | E4   | Repair planned after the ECO's last route    | minor    | Repair runs inside the incremental   | sign-off routing, antenna and  |
 |      | leaves the cells that it adds unrouted.      |          | global route, followed by the        | LVS checks of ``irx_wp``       |
-|      |                                              |          | detailed route, antenna repair with  | (r23), router's check 0        |
+|      |                                              |          | detailed route, antenna repair with  | (r23, r30), router's check 0   |
 |      |                                              |          | its route, extraction and the        | violations after the trunks    |
 |      |                                              |          | checks, then fill. The repair round  | were released (r21, r29)       |
 |      |                                              |          | on the extracted routes works the    |                                |
@@ -689,10 +691,10 @@ revision B testbench.
 |      |                                              |          | global route (r29).                  |                                |
 +------+----------------------------------------------+----------+--------------------------------------+--------------------------------+
 | E5   | Added data cells and hold buffers are not    | minor    | Only what the kept items flag is     | frozen check of ``irx_wp``     |
-|      | start cells, so listing them as exceptions   |          | excepted, each with its reason, and  | (r23). r21 moved no start cell |
-|      | fails the frozen check as unused, and a      |          | start cells are locked through       | and flagged its 27 removed     |
-|      | start cell that legalization moves fails its |          | legalization.                        | cells and 16 new flops, then   |
-|      | placement item.                              |          |                                      | not excepted.                  |
+|      | start cells, so listing them as exceptions   |          | excepted, each with its reason, and  | (r23, r30). r21 moved no start |
+|      | fails the frozen check as unused, and a      |          | start cells are locked through       | cell and flagged its 27        |
+|      | start cell that legalization moves fails its |          | legalization.                        | removed cells and 16 new       |
+|      | placement item.                              |          |                                      | flops, then not excepted.      |
 +------+----------------------------------------------+----------+--------------------------------------+--------------------------------+
 | E6   | A lower-numbered window without ``WP`` that  | minor    | ``WP`` is specified as a property of | ``+test=windows`` (overlapping |
 |      | covers the same addresses, or another window |          | the selected window, with the rule   | and aliasing windows)          |

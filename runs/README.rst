@@ -123,6 +123,8 @@ the stage that gives the figure. Each run has a record in this folder.
 +-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
 | r29 | ECO trial, repair round       | partial     | +0.0998  | 0        | +0.082   | 4 tracks | -   | 377 added, 27 removed  |
 +-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r30 | release 1.4 run, 52ee595      | sign-off    | +0.0998  | 0        | +0.082   | -        | 0   | 62,174 placed          |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
 
 Synthesis slack is timed with ideal clocks and with high-fanout nets still
 unbuffered, so it is far more pessimistic than a layout figure. The global
@@ -166,3 +168,5 @@ deterministic cone plan, the clock gate copy chosen by slew and the repair
 round on the extracted routes, then the sign-off command's slack,
 electrical, clocks, frozen and goal checks only; its overflow is that of the
 repair round's incremental global route (``runs/r29_repair_round.rst``).
+r30 is the release run of release 1.4 on a clean checkout of commit
+52ee595; it signed release 1.3 and revision B off (``runs/r30_release.rst``).

@@ -26,16 +26,16 @@ irx_wp,bench_nread_latency_ns,224
 irx_wp,bench_swrite_cycles,32
 irx_wp,bench_swrite_saturated_cycles,32
 irx_wp,bench_write_under_atomics_ns,352
-irx_wp,cell_area_um2,726857
+irx_wp,cell_area_um2,727744
 irx_wp,core_area_um2,7.06065e+06
 irx_wp,die_area_um2,7.209e+06
 irx_wp,excepted_endpoints,4604
 irx_wp,exceptions,18
-irx_wp,hold_slack_ns,0.081686
+irx_wp,hold_slack_ns,0.081656
 irx_wp,max_delays_ns,118.5
 irx_wp,period_ns,12.5
-irx_wp,power_mw,154.374
-irx_wp,setup_slack_ns,0.063108
+irx_wp,power_mw,154.378
+irx_wp,setup_slack_ns,0.099765
 irx_wp,synth_cells,45794
 irx_wp,timed_endpoints,62618
-irx_wp,wire_length_um,5.55492e+06
+irx_wp,wire_length_um,5.56083e+06

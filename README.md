@@ -11,8 +11,9 @@ one flat hardened level on sky130hd with ten sky130 SRAM macros.
 
 ![Routed layout of irx revision B](doc/irx_wp_layout.png)
 
-The routed layout of revision B (release run r27), drawn by `flow/image.tcl` at a
-resolution of 5 um a pixel. Release 1.3's layout is `doc/irx_layout.png`.
+The routed layout of revision B (release run r30), drawn by `flow/image.tcl` at a
+resolution of 5 um a pixel from the DEF of trial r29, which r30 rebuilt byte
+for byte (sha256 55a3bc69...b365). Release 1.3's layout is `doc/irx_layout.png`.
 
 ## Status
 
@@ -30,47 +31,48 @@ folder, gave `1_synth.v`, `3_place.def`, `4_cts.def`, `4_skew.def`,
 the ECO round is sha256 a8cc10b6fdbdb4cfb5fc5c3b493c15b5b9fb1cab8ff72f19a3dd6337d916cac3
 (`make THREADS=8 release-checksums`), as in r20.
 
-**Release 1.4 (revision B), not signed off yet.** Revision B adds a
+**Release 1.4 (revision B), signed off.** Revision B adds a
 write-protect bit to each inbound window (interface specification, revision
 B, section 9.1). It is made as an ECO on release 1.3's final layout: the
 RTL and testbench changes are patches in `eco/` that make applies to a copy,
 a scripted stage copies the changed cones of the patched synthesis into the
 layout, cut at nets proved equal, with every start cell locked and every
-trunk held, and `signoff/irx_wp.toml` signs it off with the same locked
-limits and a `[frozen]` table (design specification, section 16).
+trunk held, repairs the patch once more on its extracted routes, and
+`signoff/irx_wp.toml` signs it off with the same locked limits and a
+`[frozen]` table (design specification, section 16). Release 1.4 is commit
+52ee595. Its release run r30 (`make signoff THREADS=8
+SIGNOFF_FLAGS=--record` on a clean checkout of exactly that commit with an
+empty build folder, `runs/r30_release.rst`) signed release 1.3 off again
+(**SIGNOFF PASS, 28 passed**, final DEF byte for byte r20's) and gave for
+revision B **SIGNOFF PASS (29 passed)**; every own check on both layouts passed (equivalence of the ECO netlist with
+the patched RTL, trunk comparison with release 1.3 and trunk report,
+transition and clock reports at ss, tt and ff, scan chain list and scan
+shift through all 8 chains, four-state, NREAD latency, atomic rate and the
+hand-off views with their checks), and `make signoff` ended with status 0.
 
 The first release run of release 1.4, r27 at commit 19b5449
-(`runs/r27_release.rst`), signed release 1.3 off again (SIGNOFF PASS, 28
-passed) and gave for revision B SIGNOFF FAIL: a solver comparison of the
-cone script timed out under load, so the cone was copied further back (110
-start cells removed instead of 27) and the frozen table and removed-cell
-goal failed, and three clock pins of a weak clock gate copy of window 13 were
-at 165.8 ps against 150 ps at tt. Three changes answer these misses
-(`runs/r29_repair_round.rst`):
+(`runs/r27_release.rst`), had failed for revision B: a solver comparison of
+the cone script timed out under load, so the cone was copied further back
+(110 start cells removed instead of 27), and three clock pins of a weak
+clock gate copy of window 13 were at 165.8 ps against 150 ps at tt. Three
+changes answer these misses (`runs/r29_repair_round.rst`):
 
 - the cone script bounds each comparison by the solver's resource count
   instead of time and writes its input in a fixed order, so the plan is the
-  same on any load (three runs at different loads and hash seeds gave the
-  same plan and the same solver work, 40 million units at most against a
-  bound of 2,000 million);
+  same on any load (runs at different loads and hash seeds, and r30, gave
+  the same plan and the same solver work, 40 million units at most against
+  a bound of 2,000 million);
 - each new register takes, among its window's clock gate copies near it,
   the one with the least clock pin slew;
 - the routed patch is extracted at ss, tt and ff and repaired once more on
   those parasitics, with every other cell locked (`flow/eco_wp_fix.tcl`).
 
-In the trial r29 on these scripts, the sign-off command's slack,
-electrical, clocks, frozen and goal checks (`--only`) gave setup at ss
-+0.0998 ns, hold +0.419/+0.181/+0.082 ns at ss/tt/ff, no pin over the slew,
-capacitance or fanout limits, worst clock pin slew 136.43 ps at tt, skew
-0.485 ns, and 377 cells added, 27 removed, 0 moved and 1,792 nets rerouted,
-within the frozen table. The goals were set from these figures. A full
-release run of this scripting has not been recorded yet, so revision B is
-not signed off; `signoff/pending` holds no `irx_wp` row, since r29 showed
-none of r27's misses.
+r30's ECO layout is byte for byte that of the trial r29. `signoff/pending`
+holds no row.
 
 Known weaknesses:
 
-- Revision B's setup margin at ss is +0.0998 ns in r29 (+0.063 ns in r27, +0.021 ns in r23), on a path of the patch
+- Revision B's setup margin at ss is +0.0998 ns in r30 (+0.063 ns in r27, +0.021 ns in r23), on a path of the patch
   (`window.window[0].code[2]` to `window.stage_error[2]`), where release 1.3
   had +0.142 ns. The patch's error code goes through a copy of part of the
   window compare, because synthesis merged the window selection with the
@@ -125,18 +127,19 @@ Known weaknesses:
 ## Targets and results
 
 The figures below come from the release run r20 for release 1.3 and from
-the release run r27 and the own checks on its layout for revision B (release 1.4);
-r23's figures, where they differ, are in `runs/r27_release.rst`. Runs
+the release run r30 and the own checks on its layout for revision B (release 1.4);
+r27's and r23's figures, where they differ, are in `runs/r30_release.rst` and
+`runs/r27_release.rst`. Runs
 and their records are in `runs/`.
 
-| Target | Required | Release 1.3 (r20) | Revision B (r27) |
+| Target | Required | Release 1.3 (r20) | Revision B (r30) |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C with aging derate | 12.5 ns, slack >= 0 | +0.142 ns (worst into `payload.space_flag`) | +0.063 ns (worst into `window.stage_error[2]`) |
-| Link and APB clocks, setup at ss | 16 ns, 40 ns | +1.526 ns, +9.127 ns (own clock report) | +1.526 ns, +9.124 ns (own clock report) |
+| Core clock, setup at ss 1.60 V 100 C with aging derate | 12.5 ns, slack >= 0 | +0.142 ns (worst into `payload.space_flag`) | +0.0998 ns (worst into `window.stage_error[2]`) |
+| Link and APB clocks, setup at ss | 16 ns, 40 ns | +1.526 ns, +9.127 ns (own clock report) | +1.527 ns, +9.125 ns (own clock report) |
 | Hold at ss, tt, ff | slack >= 0 | +0.419, +0.181, +0.082 ns | +0.419, +0.181, +0.082 ns |
 | Shift mode, 20 MHz | slack >= 0 | +20.22 ns setup, +0.082 ns hold | +20.21 ns setup, +0.082 ns hold |
 | Data transition | 1.0 ns | 0.885 ns worst at ss, 0 over | 0.885 ns worst at ss, 0 over; tt 0.554, ff 0.382 ns |
-| Clock transition | 0.5 ns (clock pins 150 ps at tt in sign-off) | 0.424 ns at ss, 0.261 tt, 0.186 ff | 0.424 ns at ss, 0.261 tt, 0.186 ff (own report); 3 clock pins at 165.8 ps at tt (missed) |
+| Clock transition | 0.5 ns (clock pins 150 ps at tt in sign-off) | 0.424 ns at ss, 0.261 tt, 0.186 ff | 0.424 ns at ss, 0.261 tt, 0.186 ff (own report); worst clock pin 136.43 ps at tt (sign-off) |
 | Max fanout, capacitance | 16, Liberty limits | 0 violations | 0 violations |
 | Core-clock skew | 0.6 ns | 0.524 ss, 0.362 tt, 0.264 ff | 0.524 ss, 0.362 tt, 0.264 ff (own report on 12,291 sinks) |
 | Core-clock insertion delay | under 3.5 ns | 2.702 to 3.226 ss, 1.473 to 1.835 tt, 0.984 to 1.248 ff | 2.702 to 3.226 ss, 1.473 to 1.835 tt, 0.984 to 1.248 ff |
@@ -148,9 +151,9 @@ and their records are in `runs/`.
 | NREAD latency, ingress to egress FIFO | 11 core cycles | 10 (header written in cycle 9) | 10 (header written in cycle 9) |
 | Atomics per bank | one every 3 cycles | 3 | 3 |
 | Outline | die area at most 7,209,200 um2 | 5,651.10 x 1,275.68 um, 7,208,995 um2 | same (frozen) |
-| Utilization | 46% at the freeze | 49.3% after the ECO round's legalization | 49.0% (sign-off count of r23; not read in r27) |
-| Placed instances | about 36,000 (estimate) | 61,820 at tracker depth 16 | 62,131 (sign-off count of r23; not read in r27) |
-| ECO size (goals of `irx_wp`) | cells added at most 415, removed at most 30, moved 0, nets rerouted at most 1,970 (from r29) | - | 325 added, 110 removed, 0 moved, 1,608 nets rerouted (r29: 377, 27, 0, 1,792; r23: 333, 27, 0, 1,638) |
+| Utilization | 46% at the freeze | 49.3% after the ECO round's legalization | 49.0% (sign-off count) |
+| Placed instances | about 36,000 (estimate) | 61,820 at tracker depth 16 | 62,174 (sign-off count) |
+| ECO size (goals of `irx_wp`) | cells added at most 415, removed at most 30, moved 0, nets rerouted at most 1,970 (from r29) | - | 377 added, 27 removed, 0 moved, 1,792 nets rerouted (r27: 325, 110, 0, 1,608; r23: 333, 27, 0, 1,638) |
 | Scan chains | 8, balanced within 2 | 2,042 and 2,043 (core), 1,303, 91 | 2,045 and 2,046 (core), 1,303, 91; chain check passed, scan shift through all 8 chains passed |
 | DRC, LVS, antenna | clean | 0 markers, clean, 0 nets | 0 markers, clean, 0 nets |
 | Equivalence with the RTL | proven | placed (CI) and final netlists EQUIVALENT | ECO netlist EQUIVALENT to the patched RTL (eqcheck; sign-off equivalence and RTL checks pass) |
@@ -160,7 +163,9 @@ and their records are in `runs/`.
 Paths and power through the SRAMs rest on their typical-only views, so those
 figures are estimates. Global-route overflow is not a target (its limit reads
 none); r20 read 2,244 tracks on 2,054 gcell edges, and the ECO stage's
-incremental route of r23 read 451 tracks on 366 edges (not read in r27).
+incremental route of r23 read 451 tracks on 366 edges; in r30 the repair
+round's incremental route left 4 gcell edges 4 tracks over (the first ECO
+step's was not read).
 
 ## Building and testing
 

@@ -50,11 +50,15 @@ include flow/eco_wp.mk
 # ----------------------------------------------------------------------------
 # Patched copy of the RTL, testbench and design file
 # ----------------------------------------------------------------------------
-# Every patch must apply exactly, and the copy's design file must name only
-# files of the copy
+# Every patch must apply exactly, in this order, and the copy's design file
+# must name only files of the copy. The write protection comes first, then
+# the repairs of the link reset, the response rate and the APB read data.
+WP_PATCHES := eco/rtl.patch eco/bench.patch eco/design.patch \
+              eco/rtl_repair.patch eco/bench_repair.patch
+
 wp-source:
 	rm -rf $(WP_SRC) && mkdir -p $(WP_SRC) && cp -r rtl tb design.json $(WP_SRC)/ && \
-	  for p in eco/*.patch; do patch -p1 --fuzz=0 -d $(WP_SRC) < $$p || exit 1; done
+	  for p in $(WP_PATCHES); do patch -p1 --fuzz=0 -d $(WP_SRC) < $$p || exit 1; done
 	@python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1])); \
 	  files = d["files"] + d["bench"]["files"]; \
 	  wrong = [f for f in files if not f.startswith(sys.argv[2] + "/") or not os.path.isfile(f)]; \

@@ -250,10 +250,13 @@ class Netlist:
 # ----------------------------------------------------------------------------
 
 class Design:
-    def __init__(self, netlist, cells, width):
+    def __init__(self, netlist, cells, width, alias=None):
         self.netlist = netlist
         self.cells = cells
         self.width = width
+        self.alias = alias or {}
+        self.override = {}
+        self.redirect = {}
         self.all = (1 << width) - 1
         self.driver = {}
         self.loads = {}
@@ -315,7 +318,7 @@ class Design:
                     if self.is_output(master, pin):
                         for index, net in enumerate(bits):
                             bit = pin if len(bits) == 1 else "%s[%d]" % (pin, len(bits) - 1 - index)
-                            values[net] = self.random_value(("cell", name, bit))
+                            values[net] = self.override.get(net, self.random_value(("cell", self.alias.get(name, name), bit)))
                             self.sources[net] = (name, bit)
             else:
                 combinational.append(name)
@@ -398,7 +401,7 @@ class Design:
         # registers, ports and macros, so the nets are equal by construction
         numbers = {}
         for net, (instance, pin) in self.sources.items():
-            numbers[net] = table.setdefault(("source", instance, pin), len(table))
+            numbers[net] = table.setdefault(("source", self.alias.get(instance, instance), pin), len(table))
         for net in self.netlist.port_bits("input"):
             numbers[net] = table.setdefault(("port", net), len(table))
         for net in ("1'b0", "1'b1"):
@@ -444,7 +447,7 @@ class Design:
                 raise SystemExit("cannot read the function of %s/%s: %s" % (master, pin, function))
             arguments = [values[pins[input_pin][0]] if input_pin in pins else 0 for input_pin in used]
             net = pins[pin][0]
-            values[net] = lambda_function(self.all, *arguments) & self.all
+            values[net] = self.override[net] if net in self.override else lambda_function(self.all, *arguments) & self.all
             written.append(net)
         return written
 
@@ -469,9 +472,11 @@ class Prover:
         self.most_work = 0
 
     def symbol(self, design, tag, net):
+        if net in design.redirect:
+            return "|r:%s|" % net
         if net in design.sources:
             instance, pin = design.sources[net]
-            return "|s:%s/%s|" % (instance, pin)
+            return "|s:%s/%s|" % (design.alias.get(instance, instance), pin)
         if net in design.input_set:
             return "|p:%s|" % net
         if net in ("1'b0", "1'b1"):
@@ -486,6 +491,13 @@ class Prover:
             if symbol in declared or symbol in ("true", "false"):
                 continue
             declared.add(symbol)
+            if current in design.redirect:
+                # A net that the ECO drives anew takes its function from the
+                # patched netlist
+                other, other_net = design.redirect[current]
+                lines.append("(assert (= %s %s))" % (symbol, self.symbol(other, "a", other_net)))
+                self.cone(other, "a", other_net, lines, declared)
+                continue
             if current in design.sources or current in design.input_set or current not in design.driver:
                 continue
             instance, pin = design.driver[current]
@@ -583,6 +595,12 @@ def write_tcl(plan, path):
         for entry in plan["rewires"]:
             handle.write("  {%s %s %s}\n" % (tcl_word(entry["instance"]), entry["pin"], tcl_connection(entry["to"])))
         handle.write("}\n")
+        handle.write("set eco_removed_registers {\n%s\n}\n" % "\n".join("  " + tcl_word(name) for name in plan["removed_registers"]))
+        handle.write("set eco_ties {\n%s\n}\n" % "\n".join("  {%s %s}" % (tcl_word(entry["instance"]), entry["pin"]) for entry in plan["ties"]))
+        handle.write("set eco_open_nets {\n%s\n}\n" % "\n".join("  " + tcl_word(net) for net in plan["open_nets"]))
+        handle.write("set eco_redrives {\n%s\n}\n" % "\n".join(
+            "  {%s %s %s %s}" % (tcl_word(entry["net"]), tcl_connection(entry["to"]), tcl_word(entry["register"]),
+                                 tcl_word(entry["q_net"])) for entry in plan["redrives"]))
 
 
 def main():
@@ -592,6 +610,14 @@ def main():
     parser.add_argument("--patched", required=True, help="synthesis netlist of the patched RTL")
     parser.add_argument("--registers", action="append", default=[],
                         help="registers whose fan-in the patch changes, as patterns")
+    parser.add_argument("--changes", action="append", default=[],
+                        help="registers whose fan-in the patch may change, compared by simulation")
+    parser.add_argument("--retyped", action="append", default=[],
+                        help="registers that the patch gives another type, matched by name without the type")
+    parser.add_argument("--removed", action="append", default=[],
+                        help="registers of the frozen layout that the patch removes")
+    parser.add_argument("--redrive", action="append", default=[],
+                        help="FROZEN=PATCHED: a net of the layout that the ECO drives with a patched net's function")
     parser.add_argument("--width", type=int, default=4096)
     parser.add_argument("--tries", type=int, default=6)
     parser.add_argument("--prefix", default="eco_wp")
@@ -608,20 +634,84 @@ def main():
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.liberty)
-    frozen = Design(Netlist(arguments.frozen), cells, arguments.width)
-    patched = Design(Netlist(arguments.patched), cells, arguments.width)
-    for label, design in (("frozen layout", frozen), ("patched synthesis", patched)):
-        print("cells evaluated, %s: %d" % (label, design.simulate()))
+    frozen_netlist = Netlist(arguments.frozen)
+    patched_netlist = Netlist(arguments.patched)
+
+    # A register of another type keeps its name up to the type suffix. It
+    # stays in the layout, and a set or reset pin that the new type lacks is
+    # tied inactive.
+    def is_register(netlist, name):
+        master = netlist.instances[name][0]
+        return master != "assign" and master in cells and cells[master]["sequential"]
+
+    def matches(name, patterns):
+        return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+    frozen_by_base = {}
+    for name in frozen_netlist.instances:
+        if name not in patched_netlist.instances and is_register(frozen_netlist, name):
+            frozen_by_base.setdefault(name.split("$")[0], []).append(name)
+    alias = {}
+    ties = []
+    for name in sorted(patched_netlist.instances):
+        if name in frozen_netlist.instances or not is_register(patched_netlist, name):
+            continue
+        found = frozen_by_base.get(name.split("$")[0], [])
+        if len(found) != 1 or not matches(name, arguments.retyped):
+            continue
+        alias[name] = found[0]
+        patched_pins = patched_netlist.instances[name][1]
+        for pin in sorted(frozen_netlist.instances[found[0]][1]):
+            if pin in patched_pins or pin in ("SCD", "SCE"):
+                continue
+            if pin not in ("RESET_B", "SET_B"):
+                raise SystemExit("retyped register %s loses pin %s" % (found[0], pin))
+            ties.append({"instance": odb_name(frozen_netlist, found[0]), "pin": pin})
+
+    frozen = Design(frozen_netlist, cells, arguments.width)
+    patched = Design(patched_netlist, cells, arguments.width, alias)
+    # A redriven net of the layout is simulated and proved with the patched
+    # net's function, so the sinks behind it compare as unchanged
+    redrives = []
+    for pair in arguments.redrive:
+        frozen_net, patched_net = pair.split("=")
+        if frozen_net not in frozen.driver and frozen_net not in frozen.loads:
+            raise SystemExit("redriven net %s is not in the frozen layout" % frozen_net)
+        if patched_net not in patched.driver:
+            raise SystemExit("net %s has no driver in the patched netlist" % patched_net)
+        redrives.append((frozen_net, patched_net))
+    print("cells evaluated, patched synthesis: %d" % patched.simulate())
+    for frozen_net, patched_net in redrives:
+        frozen.override[frozen_net] = patched.values[patched_net]
+        frozen.redirect[frozen_net] = (patched, patched_net)
+    print("cells evaluated, frozen layout: %d" % frozen.simulate())
+
     table = {}
     frozen.structure(table)
     prover = Prover(arguments.solver, arguments.rlimit, arguments.wall, os.path.dirname(os.path.abspath(arguments.output)))
 
     # Layout nets by simulated value, and by structure with buffers skipped
+    # Nets behind a redriven net can't be cut points of its own new driver
+    behind = set()
+    queue = [net for net, _ in redrives]
+    while queue:
+        net = queue.pop()
+        if net in behind:
+            continue
+        behind.add(net)
+        for instance, pin in frozen.loads.get(net, []):
+            master, pins = frozen.netlist.instances[instance]
+            if master != "assign" and frozen.is_source(master):
+                continue
+            for other, bits in pins.items():
+                if frozen.is_output(master, other):
+                    queue.extend(bits)
+
     constants = {0, frozen.all}
     by_value = {}
     by_number = {}
     for net, value in frozen.values.items():
-        if value in constants or net.startswith("1'b"):
+        if value in constants or net.startswith("1'b") or net in behind:
             continue
         by_value.setdefault(value, []).append(net)
         by_number.setdefault(frozen.numbers[net], []).append(net)
@@ -639,11 +729,12 @@ def main():
     for name, (master, pins) in sorted(patched_instances.items()):
         if master == "assign" or not patched.is_source(master):
             continue
-        if name not in frozen_instances:
+        frozen_name = alias.get(name, name)
+        if frozen_name not in frozen_instances:
             new_registers.append(name)
             continue
         listed = any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.registers)
-        frozen_pins = frozen_instances[name][1]
+        frozen_pins = frozen_instances[frozen_name][1]
         for pin, bits in pins.items():
             if patched.is_output(master, pin) or pin in clock_pins:
                 continue
@@ -653,23 +744,56 @@ def main():
             for index, (net, frozen_net) in enumerate(zip(bits, frozen_bits)):
                 bit = pin if len(bits) == 1 else "%s[%d]" % (pin, len(bits) - 1 - index)
                 if patched.values[net] != frozen.values[frozen_net]:
-                    if not listed:
+                    if not listed and not matches(name, arguments.changes):
                         print("change outside the listed registers: %s/%s" % (name, bit))
-                    changed.append((name, bit, net))
+                    changed.append((frozen_name, bit, net))
                 elif listed:
                     compared += 1
                     if not prover.equal(patched, net, frozen, frozen_net):
-                        changed.append((name, bit, net))
+                        changed.append((frozen_name, bit, net))
+    # A change that simulation shows in some bits of a register group, such
+    # as the entries of a FIFO, may be too rare to show in the others, since
+    # each entry is written under its own decoded enable. Every other bit of
+    # such a group is compared exactly.
+    def group(name):
+        return re.sub(r"\[\d+\]", "", name.split("$")[0])
+
+    changed_groups = {group(name) for name, bit, net in changed if name != "port"}
+    changed_pins = {(name, bit) for name, bit, net in changed}
+    grouped = 0
+    for name, (master, pins) in sorted(patched_instances.items()):
+        if master == "assign" or not patched.is_source(master) or name in new_registers:
+            continue
+        frozen_name = alias.get(name, name)
+        if group(frozen_name) not in changed_groups or matches(name, arguments.registers):
+            continue
+        frozen_pins = frozen_instances[frozen_name][1]
+        for pin, bits in pins.items():
+            if patched.is_output(master, pin) or pin in clock_pins:
+                continue
+            for index, (net, frozen_net) in enumerate(zip(bits, frozen_pins[pin])):
+                bit = pin if len(bits) == 1 else "%s[%d]" % (pin, len(bits) - 1 - index)
+                if (frozen_name, bit) in changed_pins:
+                    continue
+                grouped += 1
+                if not prover.equal(patched, net, frozen, frozen_net):
+                    changed.append((frozen_name, bit, net))
+    compared += grouped
+
     for net in patched.netlist.port_bits("output"):
         if fnmatch.fnmatchcase(net, arguments.ignore_ports):
             continue
         if net in frozen.values and patched.values[net] != frozen.values[net]:
             changed.append(("port", net, net))
-    unlisted = [item for item in changed
-                if not any(fnmatch.fnmatchcase(item[0], pattern) for pattern in arguments.registers)]
-    removed = sorted(name for name, (master, pins) in frozen_instances.items()
+    unlisted = [item for item in changed if item[0] != "port"
+                and not matches(item[0], arguments.registers + arguments.changes)]
+    aliased = set(alias.values())
+    missing = sorted(name for name, (master, pins) in frozen_instances.items()
                      if master != "assign" and frozen.is_source(master) and name not in patched_instances
-                     and "_copy_" not in name and master in cells and cells[master]["sequential"])
+                     and name not in aliased and "_copy_" not in name and master in cells
+                     and cells[master]["sequential"])
+    removed_registers = [name for name in missing if matches(name, arguments.removed)]
+    removed = [name for name in missing if name not in removed_registers]
 
     # Each cone is copied back to layout nets proved equal to it
     new_cells = []
@@ -681,6 +805,17 @@ def main():
     for name in frozen_instances:
         if "_copy_" in name:
             gate_copies.setdefault(name.rsplit("_copy_", 1)[0], []).append(name)
+
+    # A redriven net that a kept register drove loses that register, whose
+    # output moves to a net of its own
+    split_nets = {}
+    split_registers = {}
+    for frozen_net, patched_net in redrives:
+        driver = frozen.driver.get(frozen_net)
+        if driver and driver[0] in frozen_instances and driver[0] not in removed_registers \
+                and frozen.is_source(frozen_instances[driver[0]][0]):
+            split_nets[frozen_net] = frozen_net + "_eco_q"
+            split_registers[frozen_net] = driver[0]
 
     def map_net(net):
         if net in memo:
@@ -694,6 +829,7 @@ def main():
                 new_nets[result["net"]] = True
                 memo[net] = result
                 return result
+            instance = alias.get(instance, instance)
             candidates = []
             for copy in [instance] + sorted(gate_copies.get(instance, [])):
                 if copy not in frozen_instances:
@@ -708,7 +844,11 @@ def main():
                     candidates.append(bits[0])
             if not candidates:
                 raise SystemExit("source %s/%s is not in the frozen layout" % (instance, pin))
-            result = {"candidates": [odb_name(frozen.netlist, item) for item in candidates]}
+            # A register whose output net is redriven keeps its output on a
+            # net of its own
+            candidates = [split_nets.get(item, item) for item in candidates]
+            result = {"candidates": [odb_name(frozen.netlist, item) if item in frozen.driver or item in frozen.loads
+                                     else item for item in candidates]}
             cuts["register"] += 1
             memo[net] = result
             return result
@@ -774,6 +914,15 @@ def main():
                     cell["pins"][cell_pin] = map_net(bits[0])
         return result
 
+    redrive_plan = []
+    for frozen_net, patched_net in redrives:
+        target = map_net(patched_net)
+        entry = {"net": odb_name(frozen.netlist, frozen_net), "to": target, "register": "", "q_net": ""}
+        if frozen_net in split_registers:
+            entry["register"] = odb_name(frozen.netlist, split_registers[frozen_net])
+            entry["q_net"] = split_nets[frozen_net]
+        redrive_plan.append(entry)
+
     rewires = []
     for instance, pin, net in changed:
         rewires.append({"instance": "port" if instance == "port" else odb_name(frozen.netlist, instance),
@@ -801,16 +950,30 @@ def main():
         "cells": new_cells,
         "rewires": rewires,
         "nets": sorted(new_nets),
+        "removed_registers": [odb_name(frozen.netlist, name) for name in removed_registers],
+        "redrives": redrive_plan,
+        "open_nets": sorted(odb_name(frozen.netlist, net) for net in behind),
+        "ties": ties,
     }
     with open(arguments.output, "w") as handle:
         json.dump(plan, handle, indent=1, sort_keys=True)
     if arguments.tcl:
         write_tcl(plan, arguments.tcl)
 
-    print("listed sink pins compared exactly: %d" % compared)
+    print("listed sink pins compared exactly: %d, of them %d in groups with a change" % (compared, grouped))
     print("changed sinks: %d" % len(changed))
     for instance, pin, net in changed:
         print("  %s/%s" % (instance, pin))
+    print("retyped registers: %d, set or reset pins tied: %d" % (len(alias), len(ties)))
+    for name in sorted(alias):
+        print("  %s was %s" % (name, alias[name]))
+    print("nets redriven: %d, of them %d split from their register" % (len(redrive_plan), len(split_registers)))
+    for entry in redrive_plan:
+        print("  %s" % entry["net"])
+    print("registers removed: %d" % len(removed_registers))
+    for name in removed_registers:
+        print("  %s" % name)
+    print("rewired pins: %d" % len(rewires))
     print("new registers: %d" % len(registers))
     for entry in registers:
         print("  %s" % entry["name"])

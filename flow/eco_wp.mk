@@ -14,12 +14,31 @@ START_NETLIST := $(BUILD)/7_eco.v
 START_SPEFS   := $(foreach corner,ss tt ff,$(BUILD)/parasitics/7_eco_$(corner).spef)
 
 # Registers whose fan-in the patch changes, besides the new ones. The cone
-# script compares them exactly, since a changed term such as one register
-# address may never show in simulation.
+# script compares the window's exactly, since a changed term such as one
+# register address may never show in simulation. The repairs change the
+# fan-in of registers in the units behind the request and credit paths,
+# which simulation compares.
 WP_REGISTERS  := window.stage_error* window.answer_data*
+WP_CHANGES    := payload.* decode.* egress.* respond.* dispatch.* order.* apb.*
+
+# The APB read data lose their reset, and the response builder's output
+# register goes
+WP_RETYPED    := apb.response_data* apb.response_error*
+WP_REMOVED    := respond.out_data* respond.out_valid* respond.out_last*
+
+# The builder's output register goes and the credit check counts early
+# returns, so the nets that they drove take the patched functions, and the
+# FIFO storage and dispatch behind them stay as they are
+WP_REDRIVES   := respond.out_valid=respond.out_valid respond.out_last=respond.out_last \
+                 $(foreach bit,$(shell seq 0 63),respond.out_data[$(bit)]=respond.out_data[$(bit)]) \
+                 respond.credit_single_flag=respond.credit_ok_now respond.credit_pair_flag=respond.credit_pair_now \
+                 respond.credit_flag=respond.credit_status
 
 WP_CONE = python3 flow/eco_cone.py $(addprefix --liberty ,$(SLOW_LIB) $(SRAM_LIBS)) \
-            $(addprefix --registers ,$(WP_REGISTERS)) --frozen $(START_NETLIST) --patched $(WP_SYNTH)
+            $(addprefix --registers ,$(WP_REGISTERS)) $(addprefix --changes ,$(WP_CHANGES)) \
+            $(addprefix --retyped ,$(WP_RETYPED)) $(addprefix --removed ,$(WP_REMOVED)) \
+            $(addprefix --redrive ,$(WP_REDRIVES)) \
+            --frozen $(START_NETLIST) --patched $(WP_SYNTH)
 
 .PHONY: wp-plan wp-layout
 
@@ -64,7 +83,7 @@ $(WP_ROUTE_SPEF)/8_wp_route_%.spef: $(WP_ROUTE_DB) checks/corner_session.tcl
 
 # Repair round on the extracted routes, routes of the changed nets and fill
 $(WP_STAMPS)/fix.sha256: $(WP_ROUTE_SPEFS) FORCE
-	$(call stamp,$(WP_ROUTE_DB) $(WP_ROUTE_SPEFS) flow/eco_wp_fix.tcl $(WP_SESSION),$(PNR_VERSION) $(PNR))
+	$(call stamp,$(WP_ROUTE_DB) $(WP_ROUTE_SPEFS) $(WP_PLAN) flow/eco_wp_fix.tcl $(WP_SESSION),$(PNR_VERSION) $(PNR))
 
 $(WP_DB): $(WP_STAMPS)/fix.sha256
 	@mkdir -p $(WP_LOGS)

@@ -27,6 +27,25 @@ global_route -start_incremental
 foreach name $eco_nets {
   odb::dbNet_create [block] $name
 }
+
+# A register whose output net the patch drives anew keeps its output and
+# its scan load on a net of its own, which the patch reads
+set redriven [dict create]
+foreach entry $eco_redrives {
+  lassign $entry name spec register q_name
+  dict set redriven $name 1
+  if {$register eq ""} {
+    continue
+  }
+  set net [find_net $name]
+  set output [odb::dbNet_create [block] $q_name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq [[block] findInst $register] || [[$iterm getMTerm] getName] eq "SCD"} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+}
 set new_insts {}
 set specs [dict create]
 foreach entry [concat $eco_registers $eco_cells] {
@@ -43,15 +62,30 @@ foreach entry [concat $eco_registers $eco_cells] {
 }
 set registers [lmap entry $eco_registers {[block] findInst [lindex $entry 0]}]
 
-# Sinks whose data the patch changes
+# Sinks whose data the patch changes, and the inputs of kept sink drivers.
+# A pin that takes an existing net takes its copy nearest to the pin's cell.
 set rewired {}
+set patch_loads [dict create]
 foreach entry $eco_rewires {
   lassign $entry name pin spec
   set inst [[block] findInst $name]
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
+  lassign $spec kind value
+  if {$kind eq "candidates"} {
+    set best ""
+    foreach candidate $value {
+      set reach [distance [net_source [find_net $candidate]] [center $inst]]
+      if {$best eq "" || $reach < $best_reach} {
+        set best $candidate
+        set best_reach $reach
+      }
+    }
+    set value $best
+    dict lappend patch_loads $value $iterm
+  }
   $iterm disconnect
-  join_net $iterm [find_net [lindex $spec 1]]
+  join_net $iterm [find_net $value]
   lappend rewired [list $inst $old]
 }
 
@@ -223,6 +257,7 @@ foreach inst $new_insts {
     lassign $spec kind value
     if {$kind eq "candidates"} {
       set value [nearest_candidate $value $here]
+      dict lappend patch_loads $value [$inst findITerm $pin]
     }
     join_net [$inst findITerm $pin] [find_net $value]
   }
@@ -230,6 +265,54 @@ foreach inst $new_insts {
   $inst setLocation [expr {[lindex $here 0] - [$master getWidth] / 2}] [expr {[lindex $here 1] - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
 }
+
+# A start cell can't be sized or buffered by repair, so where a cut net
+# reaches patch loads far from its start-cell driver, those loads move to a
+# new buffer beside the driver. The new wire is then driven by a cell that
+# repair can size and buffer, and the driver keeps about its old load.
+set isolate_reach [expr {100 * $dbu}]
+set isolate_cell sky130_fd_sc_hd__buf_4
+set isolated 0
+set isolated_nets {}
+dict for {name loads} $patch_loads {
+  set net [find_net $name]
+  if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  set source [$driver getInst]
+  if {![dict exists $start [$source getName]] || [[$source getMaster] isBlock]} {
+    continue
+  }
+  set here [center $source]
+  set far 0
+  foreach iterm $loads {
+    if {[distance [center [$iterm getInst]] $here] > $isolate_reach} {
+      set far 1
+    }
+  }
+  if {!$far} {
+    continue
+  }
+  set master [[ord::get_db] findMaster $isolate_cell]
+  set buffer [odb::dbInst_create [block] $master "eco_wp_isolate_$isolated"]
+  set output [odb::dbNet_create [block] "eco_wp_isolate_${isolated}_net"]
+  [$buffer findITerm X] connect $output
+  join_net [$buffer findITerm A] $net
+  foreach iterm [lsort -unique $loads] {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation [expr {[lindex $here 0] - [$master getWidth] / 2}] [expr {[lindex $here 1] - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend new_insts $buffer
+  lappend isolated_nets $name
+  incr isolated
+}
+puts "Cut nets given a buffer beside their start-cell driver: $isolated"
 
 # The new flops take the scan enable of the nearest scan flop
 foreach inst $registers {
@@ -250,6 +333,34 @@ foreach inst $registers {
     }
   }
   join_net [$inst findITerm SCE] [[$best findITerm SCE] getNet]
+}
+
+# Where the layout already holds a redriven net's function, a new buffer
+# beside that net's driver takes it, before the sweeps can remove its
+# driver, and drives the redriven net once the old driver is gone
+set redrive_nets [dict create]
+set redrive_buffers 0
+foreach entry $eco_redrives {
+  lassign $entry name spec register q_name
+  lassign $spec kind value
+  if {$kind ne "candidates"} {
+    dict set redrive_nets $name $value
+    continue
+  }
+  set net [find_net $name]
+  set here [center [[lindex [$net getITerms] 0] getInst]]
+  set source [nearest_candidate $value $here]
+  set master [[ord::get_db] findMaster $isolate_cell]
+  set buffer [odb::dbInst_create [block] $master "eco_wp_redrive_$redrive_buffers"]
+  set output [odb::dbNet_create [block] "eco_wp_redrive_${redrive_buffers}_net"]
+  join_net [$buffer findITerm A] [find_net $source]
+  [$buffer findITerm X] connect $output
+  set point [dict get $sources $source]
+  $buffer setLocation [expr {[lindex $point 0] - [$master getWidth] / 2}] [expr {[lindex $point 1] - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  dict set redrive_nets $name [$output getName]
+  lappend isolated_nets $source
+  incr redrive_buffers
 }
 
 # ----------------------------------------------------------------------------
@@ -312,8 +423,56 @@ proc sweep_unloaded {queue} {
 }
 
 set removed {}
-set edited_nets [lmap pair $rewired {[lindex $pair 1] getName}]
+set edited_nets [concat [lmap pair $rewired {[lindex $pair 1] getName}] $isolated_nets]
 sweep_unloaded $edited_nets
+
+# A pin leaves a held net without changing the net's hold
+proc detach {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return
+  }
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm disconnect
+  $net setDoNotTouch $held
+}
+
+# ----------------------------------------------------------------------------
+# Retyped registers
+# ----------------------------------------------------------------------------
+# A register that lost its reset keeps its cell, with that pin tied off. A
+# tie cell serves at most tie_fanout pins of registers that lie together.
+set tie_fanout 12
+set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+set tie_pins [lsort -command {apply {{a b} {
+  expr {[lindex [center [[block] findInst [lindex $a 0]]] 0] - [lindex [center [[block] findInst [lindex $b 0]]] 0]}
+}}} $eco_ties]
+set tie_cells {}
+for {set first 0} {$first < [llength $tie_pins]} {incr first $tie_fanout} {
+  set group [lrange $tie_pins $first [expr {$first + $tie_fanout - 1}]]
+  set name "eco_wp_tie_[llength $tie_cells]"
+  set tie [odb::dbInst_create [block] $tie_master $name]
+  set net [odb::dbNet_create [block] "${name}_net"]
+  [$tie findITerm HI] connect $net
+  set x 0
+  set y 0
+  foreach entry $group {
+    lassign $entry register pin
+    set iterm [[[block] findInst $register] findITerm $pin]
+    lappend edited_nets [[$iterm getNet] getName]
+    detach $iterm
+    join_net $iterm $net
+    lassign [center [$iterm getInst]] register_x register_y
+    set x [expr {$x + $register_x / [llength $group]}]
+    set y [expr {$y + $register_y / [llength $group]}]
+  }
+  $tie setLocation [expr {$x - [$tie_master getWidth] / 2}] [expr {$y - [$tie_master getHeight] / 2}]
+  $tie setPlacementStatus PLACED
+  lappend tie_cells $tie
+  lappend edited_nets "${name}_net"
+}
+puts "Reset pins tied: [llength $tie_pins] by [llength $tie_cells] cells"
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
@@ -406,6 +565,101 @@ proc chain_domain {flops} {
   error "no clock port for [[lindex $flops 0] getName]"
 }
 
+# A register that the patch removes leaves its scan chain first. The flop
+# after a run of removed flops takes the scan input of the run's first, and
+# the removed flops then go with their old cones, which may hold their own
+# outputs. Any other load of a removed output left after that is an error,
+# since every changed sink has been rewired by now.
+set old_scan_nets {}
+set removed_names [dict create]
+foreach name $eco_removed_registers {
+  if {[[block] findInst $name] eq "NULL"} {
+    error "no register $name to remove"
+  }
+  dict set removed_names $name 1
+}
+for {set index 0} {$index < $scan_chain_count} {incr index} {
+  set run_input ""
+  foreach flop [trace_chain $index] {
+    set name [$flop getName]
+    if {[dict exists $removed_names $name]} {
+      if {$run_input eq ""} {
+        set run_input [[$flop findITerm SCD] getNet]
+      }
+      continue
+    }
+    if {$run_input ne ""} {
+      set scan_data [$flop findITerm SCD]
+      lappend old_scan_nets [[$scan_data getNet] getName]
+      lappend edited_nets [[$scan_data getNet] getName] [$run_input getName]
+      detach $scan_data
+      join_net $scan_data $run_input
+      set run_input ""
+    }
+  }
+  if {$run_input ne ""} {
+    error "chain $index ends on a removed register"
+  }
+}
+
+set register_inputs {}
+set outputs {}
+foreach name $eco_removed_registers {
+  set inst [[block] findInst $name]
+  set output [[$inst findITerm Q] getNet]
+  if {[llength [$output getBTerms]]} {
+    error "removed register $name drives a port"
+  }
+  lappend outputs [list $name [$output getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend register_inputs [$net getName]
+    }
+    detach $iterm
+  }
+  lappend removed [list $name [[$inst getMaster] getName]]
+  odb::dbInst_destroy $inst
+}
+lappend edited_nets {*}$register_inputs
+sweep_unloaded [concat $register_inputs $old_scan_nets]
+foreach entry $outputs {
+  lassign $entry name output
+  if {[dict exists $redriven $output]} {
+    continue
+  }
+  set net [[block] findNet $output]
+  if {$net ne "NULL" && [llength [$net getITerms]]} {
+    set load [lindex [$net getITerms] 0]
+    error "removed register $name still drives [[$load getInst] getName]/[[$load getMTerm] getName]"
+  }
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "Registers removed: [llength $eco_removed_registers]"
+
+# Each redriven net takes the output of its patch cone in place of the new
+# net that the cone was built on
+foreach entry $eco_redrives {
+  lassign $entry name spec register q_name
+  set net [find_net $name]
+  if {[net_driver $net] ne ""} {
+    error "redriven net $name still has a driver"
+  }
+  set cone_net [find_net [dict get $redrive_nets $name]]
+  foreach iterm [$cone_net getITerms] {
+    $iterm disconnect
+    join_net $iterm $net
+  }
+  odb::dbNet_destroy $cone_net
+  lappend edited_nets $name
+  if {$q_name ne ""} {
+    lappend edited_nets $q_name
+  }
+}
+puts "Nets redriven: [llength $eco_redrives], $redrive_buffers of them by a buffer on a net of the layout"
+
 set chains {}
 for {set index 0} {$index < $scan_chain_count} {incr index} {
   set flops [trace_chain $index]
@@ -493,33 +747,18 @@ for {set position 0} {$position < $count - 1} {incr position} {
   }
   set flops [lindex $chains $index 1]
   set surplus [expr {$before + [llength $flops] - $boundary}]
-  if {$surplus < 0} {
-    error "chain $index is short by [expr {-$surplus}] flops"
-  }
   if {$surplus == 0} {
     continue
   }
-  set kept [lrange $flops 0 end-$surplus]
-  set moved [lrange $flops end-[expr {$surplus - 1}] end]
   set following [lindex $chains $next_index 1]
-  set first_moved [lindex $moved 0]
-  set last_moved [lindex $moved end]
-  set head [lindex $following 0]
-  if {[string match $sync_first_stage [[lindex $kept end] getName]]} {
-    error "chain $index would end on [[lindex $kept end] getName]"
-  }
 
-  # The chain's output gate takes the new last flop. Buffers on the way to
-  # it may also drive logic, so only the gate's own input is moved.
-  set kept_net [[$first_moved findITerm SCD] getNet]
-  set input_net [[$head findITerm SCD] getNet]
-  set last_net [[$last_moved findITerm Q] getNet]
+  # The buffers that lead only to the chain's output gate stay on the path,
+  # and the first of them takes the chain's new last flop. Buffers on the
+  # way may also drive logic, so only the gate's own input is moved.
   set gate [[block] findInst "scan_out_gate_$index"]
   if {$gate eq "NULL"} {
     error "no scan output gate for chain $index"
   }
-  # The buffers that lead only to the gate stay on the path, and the first
-  # of them takes the new last flop
   set element [$gate findITerm A]
   while 1 {
     set driver [net_driver [$element getNet]]
@@ -539,16 +778,56 @@ for {set position 0} {$position < $count - 1} {incr position} {
     set element [$inst findITerm A]
   }
   lappend old_exits [[$element getNet] getName]
-  lappend edited_nets [[$element getNet] getName] [$kept_net getName] [$input_net getName] [$last_net getName]
+
+  if {$surplus > 0} {
+    # Surplus from the east end goes to the front of the next chain
+    set kept [lrange $flops 0 end-$surplus]
+    set moved [lrange $flops end-[expr {$surplus - 1}] end]
+    set first_moved [lindex $moved 0]
+    set last_moved [lindex $moved end]
+    set head [lindex $following 0]
+    if {[string match $sync_first_stage [[lindex $kept end] getName]]} {
+      error "chain $index would end on [[lindex $kept end] getName]"
+    }
+    set kept_net [[$first_moved findITerm SCD] getNet]
+    set input_net [[$head findITerm SCD] getNet]
+    set last_net [[$last_moved findITerm Q] getNet]
+    lappend edited_nets [[$element getNet] getName] [$kept_net getName] [$input_net getName] [$last_net getName]
+    $element disconnect
+    lappend scan_buffers {*}[buffered_join $kept_net $element "eco_wp_scan_$index"]
+    [$first_moved findITerm SCD] disconnect
+    join_net [$first_moved findITerm SCD] $input_net
+    [$head findITerm SCD] disconnect
+    join_net [$head findITerm SCD] $last_net
+    lset chains $index 1 $kept
+    lset chains $next_index 1 [concat $moved $following]
+    puts "chain $index hands [llength $moved] flops to chain $next_index"
+    continue
+  }
+
+  # A short chain takes the front of the next chain onto its east end
+  set count_pulled [expr {-$surplus}]
+  set pulled [lrange $following 0 [expr {$count_pulled - 1}]]
+  set rest [lrange $following $count_pulled end]
+  set first_pulled [lindex $pulled 0]
+  set last_pulled [lindex $pulled end]
+  set new_head [lindex $rest 0]
+  if {[string match $sync_first_stage [$last_pulled getName]]} {
+    error "chain $index would end on [$last_pulled getName]"
+  }
+  set end_net [[[lindex $flops end] findITerm Q] getNet]
+  set input_net [[$first_pulled findITerm SCD] getNet]
+  set last_net [[$last_pulled findITerm Q] getNet]
+  lappend edited_nets [[$element getNet] getName] [$end_net getName] [$input_net getName] [$last_net getName]
   $element disconnect
-  lappend scan_buffers {*}[buffered_join $kept_net $element "eco_wp_scan_$index"]
-  [$first_moved findITerm SCD] disconnect
-  join_net [$first_moved findITerm SCD] $input_net
-  [$head findITerm SCD] disconnect
-  join_net [$head findITerm SCD] $last_net
-  lset chains $index 1 $kept
-  lset chains $next_index 1 [concat $moved $following]
-  puts "chain $index hands [llength $moved] flops to chain $next_index"
+  lappend scan_buffers {*}[buffered_join $last_net $element "eco_wp_scan_$index"]
+  [$first_pulled findITerm SCD] disconnect
+  join_net [$first_pulled findITerm SCD] $end_net
+  [$new_head findITerm SCD] disconnect
+  join_net [$new_head findITerm SCD] $input_net
+  lset chains $index 1 [concat $flops $pulled]
+  lset chains $next_index 1 $rest
+  puts "chain $index takes [llength $pulled] flops from chain $next_index"
 }
 
 # Buffers that only led to a chain's old last flop go
@@ -606,7 +885,8 @@ foreach name $edited_nets {
 }
 set held_nets {}
 foreach net [[block] getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [dict exists $edited [$net getName]]} {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [dict exists $edited [$net getName]]
+      || [dict exists $open_nets [$net getName]]} {
     continue
   }
   set joined 0

@@ -74,7 +74,7 @@ foreach net [[block] getNets] {
       break
     }
   }
-  if {$joined} {
+  if {$joined || [dict exists $open_nets [$net getName]]} {
     dict set net_before [$net getName] [net_pins $net]
   } else {
     lappend held_net_names [$net getName]

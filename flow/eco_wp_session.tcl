@@ -41,8 +41,13 @@ source $rc_script
 apply_dont_use
 set ::clock_tree_built 1
 source [file join $flow_dir trunks.tcl]
-if {$session_stage eq "start"} {
-  source [file join $wp_dir eco_plan.tcl]
+source [file join $wp_dir eco_plan.tcl]
+
+# The nets behind a redriven net now carry later signals through start
+# cells, which repair can't size, so repair may buffer them
+set open_nets [dict create]
+foreach name $eco_open_nets {
+  dict set open_nets $name 1
 }
 
 set dbu [[block] getDbUnitsPerMicron]

@@ -269,7 +269,9 @@ foreach inst $new_insts {
 # A start cell can't be sized or buffered by repair, so where a cut net
 # reaches patch loads far from its start-cell driver, those loads move to a
 # new buffer beside the driver. The new wire is then driven by a cell that
-# repair can size and buffer, and the driver keeps about its old load.
+# repair can size and buffer, and the driver keeps about its old load. A
+# net that also drives a macro pin is given the buffer at any distance,
+# since the kit's slew limit on those pins leaves no room for more load.
 set isolate_reach [expr {100 * $dbu}]
 set isolate_cell sky130_fd_sc_hd__buf_4
 set isolated 0
@@ -291,6 +293,11 @@ dict for {name loads} $patch_loads {
   set far 0
   foreach iterm $loads {
     if {[distance [center [$iterm getInst]] $here] > $isolate_reach} {
+      set far 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
       set far 1
     }
   }

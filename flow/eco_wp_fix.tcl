@@ -61,6 +61,27 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# Start nets whose slew on the extracted routes lies within the round's
+# margin of the limit, most of them beside the patch's new wires, which add
+# coupling, are left to repair too. They are found with the limit lowered by
+# that margin for the report only.
+set slew_limit 1.0
+set slew_report [file join $reports_dir eco_wp_fix_slew.txt]
+set_max_transition [expr {$slew_limit * (100 - $fix_slew_margin) / 100.0}] [current_design]
+report_check_types -max_slew -violators > $slew_report
+set_max_transition $slew_limit [current_design]
+set slew_nets [dict create]
+set channel [open $slew_report r]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> pin_name]} {
+    foreach net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]] {
+      dict set slew_nets [get_full_name $net] 1
+    }
+  }
+}
+close $channel
+puts "Repair round: [dict size $slew_nets] nets within the slew margin"
+
 set held_net_names {}
 set net_before [dict create]
 foreach net [[block] getNets] {
@@ -74,7 +95,7 @@ foreach net [[block] getNets] {
       break
     }
   }
-  if {$joined || [dict exists $open_nets [$net getName]]} {
+  if {$joined || [dict exists $open_nets [$net getName]] || [dict exists $slew_nets [$net getName]]} {
     dict set net_before [$net getName] [net_pins $net]
   } else {
     lappend held_net_names [$net getName]

@@ -174,13 +174,34 @@ proc route_released {touched label} {
   if {$route_hook ne ""} {
     uplevel #0 [list source $route_hook]
   }
-  hold_trunks $::trunk_nets $trunk_layers
+  # Every other clock net that the ECO leaves alone is held the same way,
+  # because the router would otherwise reroute such nets around the patch's
+  # new wires, and their pins' slew is signed off at 150 ps at tt
+  set trunk_names [dict create]
+  foreach net $::trunk_nets {
+    dict set trunk_names [$net getName] 1
+  }
+  set ::held_clock_nets {}
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]
+        || [dict exists $trunk_names [$net getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        lappend ::held_clock_nets $net
+        break
+      }
+    }
+  }
+  puts "$label: [llength $::trunk_nets] trunk nets and [llength $::held_clock_nets] other clock nets held"
+  hold_trunks [concat $::trunk_nets $::held_clock_nets] $trunk_layers
   detailed_route -output_drc [file join $reports_dir ${label}_drc.rpt] -verbose 1
   for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {
     repair_antennas $antenna_diode -ratio_margin $antenna_margin
     detailed_route -output_drc [file join $reports_dir ${label}_drc.rpt] -verbose 1
   }
-  release_trunks $::trunk_nets
+  release_trunks [concat $::trunk_nets $::held_clock_nets]
   check_routes [file join $reports_dir ${label}_drc.rpt]
   check_antennas -report_file [file join $reports_dir ${label}_antennas.txt]
 }

@@ -176,25 +176,94 @@ proc route_released {touched label} {
   }
   # Every other clock net that the ECO leaves alone is held the same way,
   # because the router would otherwise reroute such nets around the patch's
-  # new wires, and their pins' slew is signed off at 150 ps at tt
+  # new wires, and their pins' slew is signed off at 150 ps at tt. A clock
+  # net with a wire over a cell of a released net stays free, since its held
+  # shapes would take that cell's pin access.
+  set bin [expr {10 * $::dbu}]
+  set margin $::dbu
+  set cells_near [dict create]
+  dict for {name net} $touched {
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      for {set x [expr {([$box xMin] - $margin) / $bin}]} {$x <= ([$box xMax] + $margin) / $bin} {incr x} {
+        for {set y [expr {([$box yMin] - $margin) / $bin}]} {$y <= ([$box yMax] + $margin) / $bin} {incr y} {
+          dict lappend cells_near "$x $y" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  proc over_cells {shape cells_near bin margin} {
+    switch [lindex $shape 0] {
+      segment {
+        lassign $shape kind layer rule x1 y1 x2 y2
+      }
+      via {
+        lassign $shape kind via opcode x1 y1
+        set x2 $x1
+        set y2 $y1
+      }
+      rect {
+        lassign $shape kind layer x y dx1 dy1 dx2 dy2
+        set x1 [expr {$x + $dx1}]
+        set y1 [expr {$y + $dy1}]
+        set x2 [expr {$x + $dx2}]
+        set y2 [expr {$y + $dy2}]
+      }
+    }
+    set left [expr {min($x1, $x2) - $margin}]
+    set right [expr {max($x1, $x2) + $margin}]
+    set bottom [expr {min($y1, $y2) - $margin}]
+    set top [expr {max($y1, $y2) + $margin}]
+    for {set x [expr {$left / $bin}]} {$x <= $right / $bin} {incr x} {
+      for {set y [expr {$bottom / $bin}]} {$y <= $top / $bin} {incr y} {
+        if {![dict exists $cells_near "$x $y"]} {
+          continue
+        }
+        foreach box [dict get $cells_near "$x $y"] {
+          lassign $box box_left box_bottom box_right box_top
+          if {$left <= $box_right && $right >= $box_left && $bottom <= $box_top && $top >= $box_bottom} {
+            return 1
+          }
+        }
+      }
+    }
+    return 0
+  }
   set trunk_names [dict create]
   foreach net $::trunk_nets {
     dict set trunk_names [$net getName] 1
   }
   set ::held_clock_nets {}
+  set free_clock_nets 0
   foreach net [[block] getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]
         || [dict exists $trunk_names [$net getName]]} {
       continue
     }
+    set clock 0
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-        lappend ::held_clock_nets $net
+        set clock 1
         break
       }
     }
+    if {!$clock} {
+      continue
+    }
+    set over 0
+    foreach shape [wire_shapes $net] {
+      if {[over_cells $shape $cells_near $bin $margin]} {
+        set over 1
+        break
+      }
+    }
+    if {$over} {
+      incr free_clock_nets
+    } else {
+      lappend ::held_clock_nets $net
+    }
   }
-  puts "$label: [llength $::trunk_nets] trunk nets and [llength $::held_clock_nets] other clock nets held"
+  puts "$label: [llength $::trunk_nets] trunk nets and [llength $::held_clock_nets] other clock nets held, $free_clock_nets clock nets over released cells left free"
   hold_trunks [concat $::trunk_nets $::held_clock_nets] $trunk_layers
   detailed_route -output_drc [file join $reports_dir ${label}_drc.rpt] -verbose 1
   for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {

@@ -61,15 +61,12 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-# Start nets whose slew on the extracted routes lies within the round's
-# margin of the limit, most of them beside the patch's new wires, which add
-# coupling, are left to repair too. They are found with the limit lowered by
-# that margin for the report only.
-set slew_limit 1.0
+# Start nets whose slew on the extracted routes is over the limit, most of
+# them beside the patch's new wires, which add coupling, are left to repair
+# too. Lowering the limit to find nets within the margin instead changed
+# the constraints that repair then timed.
 set slew_report [file join $reports_dir eco_wp_fix_slew.txt]
-set_max_transition [expr {$slew_limit * (100 - $fix_slew_margin) / 100.0}] [current_design]
 report_check_types -max_slew -violators > $slew_report
-set_max_transition $slew_limit [current_design]
 set slew_nets [dict create]
 set channel [open $slew_report r]
 foreach line [split [read $channel] "\n"] {
@@ -80,7 +77,7 @@ foreach line [split [read $channel] "\n"] {
   }
 }
 close $channel
-puts "Repair round: [dict size $slew_nets] nets within the slew margin"
+puts "Repair round: [dict size $slew_nets] nets over the slew limit"
 
 set held_net_names {}
 set net_before [dict create]

@@ -106,6 +106,9 @@ The ports are listed below by interface. Directions are seen from the block.
 | ``scan_out``             | out | 8     |           | scan chain outputs, 0 before scan insertion |
 +--------------------------+-----+-------+-----------+---------------------------------------------+
 
+Each clock runs at its nominal frequency within the tolerance of its source,
+and the figures of section 8 hold there.
+
 2.2 Byte order
 --------------
 
@@ -293,9 +296,12 @@ response. Every rejected request, SWRITE included, increments
 
 A packet that runs long is taken up to and including its ``tlast``. An
 unsupported type is answered as soon as its header is decoded, and the rest of
-its packet is discarded. Where several causes hold, the lowest code is
-recorded, so code 6 is recorded only when no other cause holds. A packet cut
-by a reset is discarded as section 6 describes and is not counted.
+its packet is discarded. Once answered, it is counted even if a reset cuts the
+rest of its packet. Where several causes hold, the lowest code is
+recorded, so code 6 is recorded only when no other cause holds. A rejection is
+counted and recorded before its ERROR response, and the response of any later
+request, leaves. A packet cut by a reset is discarded as section 6 describes
+and is not counted.
 
 The requests that can write the buffer are NWRITE_R, SWRITE and all seven
 atomics. A compare-and-swap whose compare value differs from the doubleword,
@@ -314,7 +320,9 @@ that ``fab_req_wstrb`` enables. A read returns the whole doubleword on
 ``fab_rsp_ready`` are both 1. The block holds up to 8 reads that have not been
 returned. ``fab_req_ready`` comes from a register and is 0 while all 8
 places are taken or may be taken by requests in the current and the next
-cycle, for reads and writes alike.
+cycle, for reads and writes alike. It is also 0 while an accepted request
+waits for a bank whose earlier fabric request has not been granted, and it is
+1 otherwise, outside a core reset and the first 3 edges after it (6.3).
 ``fab_rsp_valid`` and ``fab_rsp_rdata`` stay unchanged until taken.
 
 Each fabric access is one indivisible step of its bank. A fabric access is never
@@ -369,6 +377,10 @@ The register map is given below. ``n`` is the window number, 0 to 15.
 All registers are 0 after a core reset, ``ID`` aside. A write to a read-only
 register is ignored without an error.
 
+A clear of ``ERROR_COUNT`` takes effect in the core before its write completes
+on APB. A rejection decided while the write is in progress is counted either
+before the clear or after it.
+
 5.3 Windows
 -----------
 
@@ -409,7 +421,11 @@ both bytes.
 
 Each of ``core_rst_n``, ``link_rst_n`` and ``presetn`` is asserted
 asynchronously and released synchronously in its own domain, and resets that
-domain alone. The table below gives what each reset does.
+domain alone. Resets of two or three domains may overlap in any order, and
+each has the effect given below. A reset must be low for at least 1 ns. The
+cells' asynchronous clear needs 0.04 ns at most at any corner of the cell
+library, and the rest is kept for the narrowing of the pulse along the reset
+tree, which is not analysed. The table below gives what each reset does.
 
 +----------------+------------------------------------------------------------------------------+
 | Reset          | Effect                                                                       |
@@ -420,15 +436,19 @@ domain alone. The table below gives what each reset does.
 |                | ``fab_req_ready`` is 0 during the reset. ``s_axis_req_tready`` is 0 from     |
 |                | at most 3 link cycles after the reset is asserted until the link side has    |
 |                | seen the FIFO emptied, and beats taken in those cycles are dropped with      |
-|                | their framing kept. ``m_axis_rsp_tvalid`` is 0 outside a beat already        |
-|                | presented and a closing beat (6.2). From at most 3 ``pclk`` cycles after the |
-|                | reset is asserted, APB accesses complete at once with ``apb_pslverr``.       |
+|                | their framing kept. From at most 3 link cycles after the reset is asserted,  |
+|                | ``m_axis_rsp_tvalid`` is 0 outside the beat then presented and a closing     |
+|                | beat (6.2). ``fab_rsp_valid`` is 0 during the reset. From at most 3 ``pclk`` |
+|                | cycles after the reset is asserted, APB accesses complete at once with       |
+|                | ``apb_pslverr``. An access that completes within those 3 cycles returns the  |
+|                | value from before the reset.                                                 |
 +----------------+------------------------------------------------------------------------------+
 | ``link_rst_n`` | Clears the link side of both stream FIFOs. Both FIFOs are emptied. A request |
 |                | whose packet was cut is discarded without a response and takes no tracker    |
 |                | entry. Responses formed during the reset are dropped. Requests already       |
 |                | decoded complete normally, and their responses are dropped if they leave     |
-|                | before the link side is out of reset.                                        |
+|                | before the link side is out of reset. ``s_axis_req_tready`` and              |
+|                | ``m_axis_rsp_tvalid`` are 0 during the reset.                                |
 +----------------+------------------------------------------------------------------------------+
 | ``presetn``    | Clears the APB side. The windows, ``WP`` included, are unchanged. A window   |
 |                | write in progress completes in the core exactly once, or not at all if it    |
@@ -520,16 +540,19 @@ per link cycle. A 256-byte SWRITE is accepted in 32 link cycles, and the data
 beats of a 256-byte NREAD response leave in 32 link cycles, with the streams
 ready. Without contention, an NREAD takes at most 11 core cycles from its
 header leaving the ingress FIFO to the first response beat entering the egress
-FIFO. Each bank completes one atomic every three core cycles.
+FIFO. At the ports, with both streams ready and no contention, the response
+header of an NREAD of one data beat is presented at most 4 link cycles and 12
+core cycles after its header beat is taken, and that of a longer NREAD at most
+6 core cycles later. Each bank completes one atomic every three core cycles.
 
 Each bank alternates its grants between its oldest RapidIO request and the
 fabric port, so neither side starves the other. While the fabric presents a
 request to one bank in every core cycle, an NREAD of one doubleword or an
 atomic to that bank is answered at most 8 core cycles later than an NREAD to
 the idle bank, measured from the last request beat to the response header.
-Under RapidIO writes and atomics to one bank, a fabric read of that bank is
-returned at most 24 core cycles after it is accepted, with ``fab_rsp_ready``
-at 1.
+Under RapidIO writes and atomics to one bank, a fabric read of that bank, with
+no earlier fabric request to that bank waiting, is returned at most 24 core
+cycles after it is accepted, with ``fab_rsp_ready`` at 1.
 
 9. Revisions
 ============
@@ -550,3 +573,24 @@ below.
 +-----------------------+-----------------------------+------------------------------------------+
 | ``ID``                | 0x4952_5801                 | 0x4952_5802                              |
 +-----------------------+-----------------------------+------------------------------------------+
+
+9.2 Releases of revision B
+--------------------------
+
+Revision B was first implemented by release 1.4. Release 1.5 implements it
+again with three repairs, and ``ID`` stays 0x4952_5802. Release 1.4 differs
+from this specification in the cases listed below.
+
++------------------------------------+------------------------------------------------------------------+
+| Case                               | Release 1.4                                                      |
++====================================+==================================================================+
+| link reset between a write or      | the packet is kept but its payload is given up, and from then on |
+| atomic's last beat and its window  | no request with payload is answered and the request stream can   |
+| verdict (6.1)                      | stay not ready until a core reset                                |
++------------------------------------+------------------------------------------------------------------+
+| back-to-back NREADs of more than   | the response stream idles for 1 or 2 link cycles between packets |
+| 8 response beats (8)               | (a beat in 0.840 of the link cycles at 64 bytes)                 |
++------------------------------------+------------------------------------------------------------------+
+| APB read whose answer meets the    | may complete with ``apb_pslverr`` at 0 and read data cleared or  |
+| start of a core reset (6.1)        | partly cleared                                                   |
++------------------------------------+------------------------------------------------------------------+

@@ -154,13 +154,18 @@ section 6.
 |                |                                                                                |
 |                | In the APB domain the synchronized core reset clears the request, address and  |
 |                | data registers of the handshake, and the APB slave completes every access at   |
-|                | once with an error.                                                            |
+|                | once with an error. The read data and error of the acknowledge have no reset,  |
+|                | so an access that completes before the synchronized reset arrives returns the  |
+|                | value from before the reset.                                                   |
 +----------------+--------------------------------------------------------------------------------+
 | ``link_rst_n`` | Clears the link side of both stream FIFOs and empties both FIFOs.              |
 |                |                                                                                |
 |                | The ingress raises ``beat_abort`` in the core for at least one cycle. The core |
-|                | discards the request that it was receiving, moves the payload tail back and    |
-|                | takes no tracker entry.                                                        |
+|                | discards a request whose packet has not fully arrived, moves the payload tail  |
+|                | back to the end of the last complete packet and takes no tracker entry. A      |
+|                | packet that has fully arrived stays in the decoder stage and goes on to its    |
+|                | window verdict, with its payload and operands, also when that stage is         |
+|                | stalled.                                                                       |
 |                |                                                                                |
 |                | The egress raises ``link_in_reset`` in the core, drops every beat written      |
 |                | while it is set and returns a credit for every beat flushed or dropped. The    |
@@ -211,8 +216,14 @@ a synchronized request. The crossings are listed below.
 | data                               |         |            | address and data held stable             |
 +------------------------------------+---------+------------+------------------------------------------+
 | register acknowledge with read     | core    | APB        | acknowledge through two stages, data     |
-| data and error                     |         |            | held stable                              |
+| data and error                     |         |            | held stable and not reset                |
 +------------------------------------+---------+------------+------------------------------------------+
+
+A value that one domain reads under a qualifier from another domain is never
+cleared by a reset before that qualifier. The FIFO storage and the
+acknowledge's read data and error have no reset for this reason. The request's
+address and data are cleared only by the core reset, which also resets the
+core side that reads them.
 
 Every path between two clocks keeps a bound of 12.5 ns, the core period, from
 its launching flop to the first synchronizer stage. The bound is measured
@@ -309,13 +320,14 @@ fabric access.
 |     8 | return data registered at the response builder, bypassing the  | ``irx_respond``  |
 |       | return buffer                                                  |                  |
 +-------+----------------------------------------------------------------+------------------+
-|     9 | response header formed with the first data                     | ``irx_respond``  |
-+-------+----------------------------------------------------------------+------------------+
-|    10 | response header written to the egress FIFO                     | ``irx_respond``  |
+|     9 | response header formed with the first data and written to the  | ``irx_respond``  |
+|       | egress FIFO                                                    |                  |
 +-------+----------------------------------------------------------------+------------------+
 
-The response header enters the egress FIFO 10 cycles after the request header
-left the ingress FIFO, which leaves one cycle of the limit of 11 in reserve.
+The response header enters the egress FIFO 9 cycles after the request header
+left the ingress FIFO, which leaves two cycles of the limit of 11 in reserve.
+The builder has no output register, so a beat is written into the FIFO in the
+cycle in which it is formed.
 The budget ends at the FIFO write, as the interface specification counts it,
 and the start rule of section 4.1, which decides when the link side sends the
 packet, leaves it unchanged. In the release run r09 the latency check
@@ -380,19 +392,33 @@ count, given below, so that all 16 entries can be used.
 The limits are registered from the count of the following cycle, so each
 leaves room for what the other kinds can reserve in the same cycle. At most 3
 entries are reserved in one cycle, a status response beside a first doubleword
-and its header, which keeps the count at 16 or less.
+and its header, which keeps the entries in use at 16 or less. A return is also
+counted as room in the cycle in which the egress shows it (``credit_seen``),
+one cycle before it is summed, and so is a return being summed in that cycle.
+Each such return raises every limit by one entry, up to two. A reservation
+made on such a return can take the count to 17 for one cycle, while the
+entries in use stay at 16 or less.
 
 Credits come back in the core domain for every beat read by the link side,
 through the synchronized read pointer, for every entry emptied by a link-reset
 flush, and for every beat that the egress drops while its link side is in
-reset. The credit loop, from a beat read by the link side through the credit
-return, the dispatch of the next doubleword and its FIFO write until the link
-side sees that beat, took about 184 ns in the bench runs of r02. The 16
-entries hold 256 ns of link traffic (16 x 16 ns), more than the loop.
+reset.
 
 The link side starts a response packet only when the whole packet, or at least
 8 of its beats, is in the egress FIFO. It reads the packet length from the
-header at the FIFO head. The packet is then sent without a gap for lack of
+header at the FIFO head. The FIFO size follows from this rule and the credit
+loop, which runs from a beat read by the link side, through the read-pointer
+synchronizer, the credit check of the dispatch, the bank and the response
+builder, to the FIFO write of the doubleword that takes the freed entry and
+the write-pointer synchronizer of the link side. While the link side sends a
+beat in every cycle, the entries in that loop are not available to it, so
+when the last beat of one packet leaves, the FIFO holds at most 16 entries
+less the loop's length in link cycles of the next packet. The next packet of
+more than 8 beats starts at once only if that is 8 or more, so the loop must
+be no longer than 8 link cycles (128 ns). The early credit check above and the
+builder's direct FIFO write keep it within that, and the workload run measures
+a response beat in every link cycle across back-to-back NREADs of 16 to 256
+bytes. The packet is then sent without a gap for lack of
 data, unless a core reset cuts it (section 2.2) or one bank is held for longer
 than this lead by a run of older write doublewords together with fabric
 traffic on that bank. In the second case the bank's doublewords reach the FIFO
@@ -1481,7 +1507,8 @@ release 1.3 are locked, and every flow script of release 1.3 stays as it is,
 so that the flow still rebuilds release 1.3 exactly. The RTL and testbench
 changes are patches in ``eco/``, which the build applies to a copy under
 ``build/irx_wp/src``. Revision B has its own sign-off configuration
-``irx_wp`` with the limits of release 1.3 (section 16.6).
+``irx_wp`` with the limits of release 1.3 (section 16.6). Release 1.5 repairs
+three defects of release 1.4 in the same ECO (section 16.8).
 
 16.1 Change
 -----------
@@ -1526,9 +1553,13 @@ only when the content of its inputs changes. Its steps are listed below.
    (``window.stage_error``, ``window.answer_data``) are compared exactly by
    a solver (z3), because a changed term such as one register address may
    never show in simulation. Every other input is compared by simulation of
-   4,096 random patterns on every register, port and macro output. A change
-   outside the listed registers, or a register of release 1.3 that the
-   patched netlist lacks, stops the stage.
+   4,096 random patterns on every register, port and macro output, and every
+   other bit of a register group in which simulation shows a change is
+   compared exactly, because a change behind one entry's decoded enable may
+   not show in simulation. A change outside the listed registers and units,
+   or a register of release 1.3 that the patched netlist lacks and that is
+   not listed as removed, stops the stage. Nets that the repairs drive anew
+   are simulated and proved with their patched functions (section 16.8).
 3. Each changed cone is copied from the patched netlist back to cut points.
    A cut point is a register, port or macro output, or a net of the release
    1.3 layout that the solver proves equal to the patched net. A net proved
@@ -1634,27 +1665,30 @@ flop, so that no buffer that drives logic changes (r21 moved one, and
 changed ``bank_unit[0].unit.access_compare[8]``). A new wire longer than
 150 um gets a row of new buffers, because repair can't buffer between start
 cells (r22 left 9.6 ns of slew on such wires). The 8 chains are kept, and
-their lengths are listed below.
+their lengths are listed below. In release 1.5 the 66 removed flops leave
+chains 1 and 2 first, and the rebalance hands 25 and 18 flops on from
+chains 0 and 1 and takes 25, 17 and 8 flops from the fronts of chains 3, 4
+and 5.
 
-+--------+----------------+--------------+--------------+
-| Chain  | Clock          | Release 1.3  | Revision B   |
-+========+================+==============+==============+
-|      0 | ``core_clk``   |        2,043 |        2,045 |
-+--------+----------------+--------------+--------------+
-|      1 | ``core_clk``   |        2,042 |        2,045 |
-+--------+----------------+--------------+--------------+
-|      2 | ``core_clk``   |        2,043 |        2,046 |
-+--------+----------------+--------------+--------------+
-|      3 | ``core_clk``   |        2,042 |        2,045 |
-+--------+----------------+--------------+--------------+
-|      4 | ``core_clk``   |        2,043 |        2,045 |
-+--------+----------------+--------------+--------------+
-|      5 | ``core_clk``   |        2,042 |        2,045 |
-+--------+----------------+--------------+--------------+
-|      6 | ``link_clk``   |        1,303 |        1,303 |
-+--------+----------------+--------------+--------------+
-|      7 | ``pclk``       |           91 |           91 |
-+--------+----------------+--------------+--------------+
++--------+----------------+--------------+--------------+--------------+
+| Chain  | Clock          | Release 1.3  | Release 1.4  | Release 1.5  |
++========+================+==============+==============+==============+
+|      0 | ``core_clk``   |        2,043 |        2,045 |        2,034 |
++--------+----------------+--------------+--------------+--------------+
+|      1 | ``core_clk``   |        2,042 |        2,045 |        2,034 |
++--------+----------------+--------------+--------------+--------------+
+|      2 | ``core_clk``   |        2,043 |        2,046 |        2,035 |
++--------+----------------+--------------+--------------+--------------+
+|      3 | ``core_clk``   |        2,042 |        2,045 |        2,034 |
++--------+----------------+--------------+--------------+--------------+
+|      4 | ``core_clk``   |        2,043 |        2,045 |        2,034 |
++--------+----------------+--------------+--------------+--------------+
+|      5 | ``core_clk``   |        2,042 |        2,045 |        2,034 |
++--------+----------------+--------------+--------------+--------------+
+|      6 | ``link_clk``   |        1,303 |        1,303 |        1,303 |
++--------+----------------+--------------+--------------+--------------+
+|      7 | ``pclk``       |           91 |           91 |           91 |
++--------+----------------+--------------+--------------+--------------+
 
 The core chains differ by at most one flop, within the rule of two of
 section 13. The floorplan and chain check passed on the layout of r22 (53
@@ -1774,3 +1808,79 @@ of ``irx_wp`` gave the results below.
 |                            | behaviour in ``windows``, ``errors`` and                 |
 |                            | ``window_resets``                                        |
 +----------------------------+----------------------------------------------------------+
+
+16.8 Repairs of release 1.5
+---------------------------
+
+Release 1.5 repairs three defects of release 1.4 (interface specification,
+section 9.2) in the same ECO on release 1.3's layout. The RTL changes are a
+second patch in ``eco/``, applied after the write protection, and the bench
+changes a second bench patch. They are listed below.
+
++--------------------------+------------------------------------------+--------------------------------------------+
+| Repair                   | RTL                                      | Layout                                     |
++==========================+==========================================+============================================+
+| link reset after a       | the decoder tells the payload unit of a  | new cones of ``payload.tail``,             |
+| packet's last beat       | drop only for a valid, incomplete stage  | ``payload.space_flag`` and                 |
+|                          | (section 2.2)                            | ``payload.operand_filled``                 |
++--------------------------+------------------------------------------+--------------------------------------------+
+| response-stream rate     | early credit check (section 4.1) and no  | the 66 flops of the builder's output       |
+|                          | output register in the response builder  | register removed, 69 nets redriven         |
++--------------------------+------------------------------------------+--------------------------------------------+
+| APB read data at a core  | ``apb.response_data`` and                | ``RESET_B`` of the 33 flops tied to 1 by   |
+| reset                    | ``apb.response_error`` without reset     | 3 tie cells                                |
+|                          | (section 2.3)                            |                                            |
++--------------------------+------------------------------------------+--------------------------------------------+
+
+The rate repair changes when the dispatch issues and when a beat is
+written, so the data of about 2,000 register inputs of the FIFO storage,
+dispatch, bank requests and return buffer change. A copy of those cones
+(2,924 cells, 9,121 nets routed again) overflowed the incremental global
+route by 19,991 tracks near the response builder, and detailed routing did
+not converge. The ECO therefore drives the changed nets anew instead of the
+logic behind them. The patched RTL keeps the builder's beat, valid and last
+and the three credit checks as named nets. The cone script simulates and
+proves the layout with the 64 data, valid and last nets of the removed
+register, and the three credit flag nets as the dispatch and status logic
+read them, each taking the patched function, so the storage, dispatch and
+return buffer compare unchanged. Only the new drivers of these 69 nets are
+copied, and a flag register keeps its output and scan load on a net of its
+own. The steps of section 16.2 gain the following.
+
+- A register of the patched netlist whose name differs only in its type
+  suffix is the layout's register, and a reset pin that its type lacks is
+  tied off.
+- Registers listed as removed leave their chains first: the flop after a
+  run of removed flops takes the run's scan input. They then go with their
+  old cones, and the chain rebalance can also take flops from the front of
+  the next chain.
+- A cut net that reaches patch loads more than 100 um from its start-cell
+  driver gets a new buffer beside that driver, because repair can't size a
+  start cell. Without it a ``nor3_1`` drove 0.226 pF at 10.4 ns of slew.
+- The nets behind a redriven net now carry later signals through start
+  cells, so repair may buffer them in both repair steps.
+
+The trial r31 gave the figures below.
+
++------------------------------------------------+------------+
+| Figure                                         | r31        |
++================================================+============+
+| changed sinks                                  | 16         |
++------------------------------------------------+------------+
+| nets redriven, 5 of them from existing nets    | 69         |
++------------------------------------------------+------------+
+| cells copied from the patched netlist          | 958        |
++------------------------------------------------+------------+
+| buffers beside start-cell drivers              | 517        |
++------------------------------------------------+------------+
+| start cells removed                            | 890        |
++------------------------------------------------+------------+
+| cells new or resized, first step               | 1,747      |
++------------------------------------------------+------------+
+| nets routed again, first step                  | 3,278      |
++------------------------------------------------+------------+
+| nets routed again, repair round                | 1,597      |
++------------------------------------------------+------------+
+
+The core chains hold 2,034 and 2,035 flops after the rebalance (section
+16.4), and the link and APB chains keep 1,303 and 91.

@@ -109,6 +109,26 @@ pad_clock_cells
 global_route -start_incremental
 repair_design -slew_margin $fix_slew_margin -cap_margin $fix_slew_margin
 repair_timing -setup -setup_margin $fix_setup_margin
+
+# Repair can stop short on its cost rule while endpoints still miss, as in
+# trial r31 F (-0.371 ns at ss after sizing alone), so it runs once more
+# with buffering and sizing alone wherever a scene still misses setup
+proc worst_setup {} {
+  set worst ""
+  dict for {mode scenes} $::mode_scenes {
+    dict for {corner scene} $scenes {
+      set path [lindex [find_timing_paths -path_delay max -scenes $scene -sort_by_slack -group_path_count 1] 0]
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+if {[worst_setup] < 0} {
+  repair_timing -setup -setup_margin $fix_setup_margin -sequence {buffer size}
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 report_mode_slack $slack_report "After the repair round, changed wires estimated"
 detailed_placement

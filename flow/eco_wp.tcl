@@ -630,6 +630,28 @@ foreach name $eco_removed_registers {
 }
 lappend edited_nets {*}$register_inputs
 sweep_unloaded [concat $register_inputs $old_scan_nets]
+
+# A clock net left with no sink keeps its driver, a cell of the frozen
+# clock tree, with its output unconnected
+foreach name $register_inputs {
+  set net [[block] findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    foreach iterm [$net getITerms] {
+      detach $iterm
+    }
+    odb::dbNet_destroy $net
+    puts "Clock net $name has no sink left and is removed"
+  }
+}
 foreach entry $outputs {
   lassign $entry name output
   if {[dict exists $redriven $output]} {

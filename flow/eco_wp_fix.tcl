@@ -14,7 +14,7 @@ source [file join [file dirname [info script]] eco_wp_session.tcl]
 
 # Margins of this round, on wires that are extracted except for the few
 # that repair adds or changes
-set fix_slew_margin  20
+set fix_slew_margin  40
 set fix_setup_margin 0.1
 
 # ----------------------------------------------------------------------------
@@ -204,6 +204,7 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 # Routes, antennas and fill
 # ----------------------------------------------------------------------------
+set hold_all_nets 1
 route_released $touched eco_wp_fix
 filler_placement $fill_cells
 global_connect

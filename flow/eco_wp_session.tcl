@@ -161,6 +161,8 @@ foreach {layer adjustment} $route_adjustments {
 # ----------------------------------------------------------------------------
 # Every trunk is held as special wiring through the routes and released
 # after them, so no trunk wire changes
+set hold_all_nets 0
+
 proc route_released {touched label} {
   global reports_dir antenna_rounds antenna_diode antenna_margin trunk_layers
   set ::trunk_nets [trunk_nets]
@@ -233,6 +235,9 @@ proc route_released {touched label} {
   foreach net $::trunk_nets {
     dict set trunk_names [$net getName] 1
   }
+  # Nets into a macro pin are held too, since the kit's slew limit on
+  # those pins leaves no room for a longer route, and in the repair round,
+  # which releases few nets, so is every other net
   set ::held_clock_nets {}
   set free_clock_nets 0
   foreach net [[block] getNets] {
@@ -240,9 +245,10 @@ proc route_released {touched label} {
         || [dict exists $trunk_names [$net getName]]} {
       continue
     }
-    set clock 0
+    set clock $::hold_all_nets
     foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      if {![$iterm isOutputSignal] && ([[$iterm getMTerm] getSigType] eq "CLOCK"
+                                       || [[[$iterm getInst] getMaster] isBlock])} {
         set clock 1
         break
       }
@@ -263,7 +269,7 @@ proc route_released {touched label} {
       lappend ::held_clock_nets $net
     }
   }
-  puts "$label: [llength $::trunk_nets] trunk nets and [llength $::held_clock_nets] other clock nets held, $free_clock_nets clock nets over released cells left free"
+  puts "$label: [llength $::trunk_nets] trunk nets and [llength $::held_clock_nets] other nets held, $free_clock_nets nets over released cells left free"
   hold_trunks [concat $::trunk_nets $::held_clock_nets] $trunk_layers
   detailed_route -output_drc [file join $reports_dir ${label}_drc.rpt] -verbose 1
   for {set round 0} {$round < $antenna_rounds && [check_antennas] > 0} {incr round} {

@@ -1884,3 +1884,15 @@ The trial r31 gave the figures below.
 
 The core chains hold 2,034 and 2,035 flops after the rebalance (section
 16.4), and the link and APB chains keep 1,303 and 91.
+
+The bench patch of release 1.5 adds link resets 1 ns to 80 ns after the
+last beat of NWRITE_R, SWRITE, swap, compare-and-swap and test-and-swap
+packets to the ``resets`` run, before, at and after their window verdict
+and behind a full held-request queue, and requires every later request to
+be answered with the right data. The ``workload`` run ends with back-to-back
+NREADs of 16 to 256 bytes and fails unless the response stream carries a
+beat in every link cycle while responses wait. Both fail on the RTL of
+release 1.4, the first by a hang and the second at 0.843 of the link cycles
+for 64-byte reads. The ``held_bank`` run releases its bank over 10 phases of
+the link clock, because with the shorter credit loop the gap past the lead
+shows only at some phases.

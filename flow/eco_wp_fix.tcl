@@ -18,31 +18,6 @@ set fix_slew_margin  40
 set fix_setup_margin 0.1
 
 # ----------------------------------------------------------------------------
-# Clock nets without sinks
-# ----------------------------------------------------------------------------
-# A clock net whose sinks the ECO removed keeps its driver, a cell of the
-# frozen clock tree, with its output open
-foreach net [[block] getNets] {
-  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
-    continue
-  }
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      incr loads
-    }
-  }
-  if {$loads == 0} {
-    puts "Repair round: clock net [$net getName] has no sink and is removed"
-    $net setDoNotTouch 0
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-    }
-    odb::dbNet_destroy $net
-  }
-}
-
-# ----------------------------------------------------------------------------
 # Cells and nets that the round may change
 # ----------------------------------------------------------------------------
 # The patch's combinational cells and buffers may be sized and moved. Its

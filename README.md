@@ -17,6 +17,20 @@ for byte (sha256 55a3bc69...b365). Release 1.3's layout is `doc/irx_layout.png`.
 
 ## Status
 
+**Release 1.5 (revision B with three repairs), not signed off.** Commits
+c4d391e to this one repair three defects of release 1.4 (interface
+specification, section 9.2): a link reset between a packet's last beat and
+its window verdict hung the request path, the response stream idled between
+packets of more than 8 beats (0.843 of the link cycles at 64 bytes, now
+1.000 in the bench at 16 to 256 bytes), and APB read data could be cleared
+under the acknowledge at a core reset. The bench (`irx_wp` bench, coverage
+and mutant checks) passes on the repaired RTL and fails on release 1.4's.
+The ECO layout is open: the best trial, r31 H, passed equivalence, frozen,
+clocks, slack, DRC and LVS in earlier trials but failed the electrical check
+on 14 data slew pins and one SRAM address pin (`runs/r31_repair_trials.rst`,
+`signoff/pending`). Release 1.4 below is therefore still the last signed-off
+revision B, with the defects listed.
+
 **Release 1.3, signed off.** Release 1.3 is commit 3eb09a1, and its release
 run r20 signs it off: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a
 clean checkout of exactly that commit with an empty build folder gave

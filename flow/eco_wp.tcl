@@ -610,6 +610,7 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
 }
 
 set register_inputs {}
+set clock_inputs {}
 set outputs {}
 foreach name $eco_removed_registers {
   set inst [[block] findInst $name]
@@ -622,6 +623,8 @@ foreach name $eco_removed_registers {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
       lappend register_inputs [$net getName]
+    } elseif {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend clock_inputs [$net getName]
     }
     detach $iterm
   }
@@ -633,7 +636,7 @@ sweep_unloaded [concat $register_inputs $old_scan_nets]
 
 # A clock net left with no sink keeps its driver, a cell of the frozen
 # clock tree, with its output unconnected
-foreach name $register_inputs {
+foreach name [lsort -unique $clock_inputs] {
   set net [[block] findNet $name]
   if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
     continue
@@ -646,8 +649,13 @@ foreach name $register_inputs {
   }
   if {$loads == 0} {
     foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       detach $iterm
+      $inst setDoNotTouch $held
     }
+    $net setDoNotTouch 0
     odb::dbNet_destroy $net
     puts "Clock net $name has no sink left and is removed"
   }

@@ -62,6 +62,50 @@ foreach entry [concat $eco_registers $eco_cells] {
 }
 set registers [lmap entry $eco_registers {[block] findInst [lindex $entry 0]}]
 
+# A net that drives a macro input, or a cell that does, belongs to the
+# driver chain of a macro pin, whose load is sized for the kit's slew limit
+# of 0.04 ns on those pins. A patch pin takes such a copy of a cut net only
+# where every copy is one, and then through a buffer beside its driver.
+set macro_chain_cache [dict create]
+proc feeds_macro {net depth} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return 1
+    }
+    if {$depth > 0} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"
+            && [feeds_macro [$output getNet] [expr {$depth - 1}]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+proc macro_chain {name} {
+  if {![dict exists $::macro_chain_cache $name]} {
+    dict set ::macro_chain_cache $name [feeds_macro [find_net $name] 1]
+  }
+  return [dict get $::macro_chain_cache $name]
+}
+proc usable_candidates {candidates} {
+  set usable {}
+  foreach name $candidates {
+    if {![macro_chain $name]} {
+      lappend usable $name
+    }
+  }
+  if {[llength $usable]} {
+    return $usable
+  }
+  return $candidates
+}
+
 # Sinks whose data the patch changes, and the inputs of kept sink drivers.
 # A pin that takes an existing net takes its copy nearest to the pin's cell.
 set rewired {}
@@ -74,7 +118,7 @@ foreach entry $eco_rewires {
   lassign $spec kind value
   if {$kind eq "candidates"} {
     set best ""
-    foreach candidate $value {
+    foreach candidate [usable_candidates $value] {
       set reach [distance [net_source [find_net $candidate]] [center $inst]]
       if {$best eq "" || $reach < $best_reach} {
         set best $candidate
@@ -112,7 +156,7 @@ dict for {name pins} $specs {
 set sources [dict create]
 proc nearest_candidate {candidates point} {
   set best ""
-  foreach name $candidates {
+  foreach name [usable_candidates $candidates] {
     if {![dict exists $::sources $name]} {
       dict set ::sources $name [net_source [find_net $name]]
     }
@@ -270,15 +314,16 @@ foreach inst $new_insts {
 # reaches patch loads far from its start-cell driver, those loads move to a
 # new buffer beside the driver. The new wire is then driven by a cell that
 # repair can size and buffer, and the driver keeps about its old load. A
-# net that also drives a macro pin is given the buffer at any distance,
-# since the kit's slew limit on those pins leaves no room for more load.
+# net of a macro pin's driver chain is given the buffer at any distance,
+# held (dont_touch) or not, since the kit's slew limit on those pins leaves
+# no room for more load.
 set isolate_reach [expr {100 * $dbu}]
 set isolate_cell sky130_fd_sc_hd__buf_4
 set isolated 0
 set isolated_nets {}
 dict for {name loads} $patch_loads {
   set net [find_net $name]
-  if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+  if {[$net getSigType] ne "SIGNAL" || ([$net isDoNotTouch] && ![macro_chain $name])} {
     continue
   }
   set driver [net_driver $net]
@@ -296,10 +341,8 @@ dict for {name loads} $patch_loads {
       set far 1
     }
   }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-      set far 1
-    }
+  if {[macro_chain $name]} {
+    set far 1
   }
   if {!$far} {
     continue
@@ -309,10 +352,13 @@ dict for {name loads} $patch_loads {
   set output [odb::dbNet_create [block] "eco_wp_isolate_${isolated}_net"]
   [$buffer findITerm X] connect $output
   join_net [$buffer findITerm A] $net
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   foreach iterm [lsort -unique $loads] {
     $iterm disconnect
     $iterm connect $output
   }
+  $net setDoNotTouch $held
   $buffer setLocation [expr {[lindex $here 0] - [$master getWidth] / 2}] [expr {[lindex $here 1] - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
   lappend new_insts $buffer

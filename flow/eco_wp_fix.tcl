@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_wp_fix.tcl  Repair round of the write-protect ECO on its extracted routes
+# eco_wp_fix.tcl  Repair rounds of the write-protect ECO on its extracted routes
 # ============================================================================
 
 # The patch's nets cross a crowded region, where the router takes longer ways
@@ -7,9 +7,20 @@
 # layout on the parasitics extracted from its routes, at every corner of both
 # sign-off modes, and repairs slew, capacitance, setup and hold on the patch
 # alone: every other cell is locked and dont_touch, and so is every net that
-# joins no patch cell. The nets that the repair changes are routed again,
-# then the layout is filled and written.
-set session_stage route
+# joins no patch cell. The nets that the repair changes are routed again.
+#
+# The router may reroute untouched nets around the new wires, and so raise
+# their slew (trial r31 J: net5628 from 0.513 to 1.043 ns at ss with its
+# wire capacitance from 0.096 to 0.220 pF, on a net that no round changed).
+# So the round runs twice: the first on the ECO's routes (IRX_WP_ROUND 1,
+# written as 8_wp_fix), the second on the first's routes, extracted anew;
+# it changes few nets, so the router disturbs few, and it fills the layout
+# and writes it as 8_wp.
+set fix_round 1
+if {[info exists ::env(IRX_WP_ROUND)]} {
+  set fix_round $::env(IRX_WP_ROUND)
+}
+set session_stage [dict get {1 route 2 fix} $fix_round]
 source [file join [file dirname [info script]] eco_wp_session.tcl]
 
 # Margins of this round, on wires that are extracted except for the few
@@ -20,9 +31,10 @@ set fix_setup_margin 0.1
 # ----------------------------------------------------------------------------
 # Cells and nets that the round may change
 # ----------------------------------------------------------------------------
-# The patch's combinational cells and buffers may be sized and moved. Its
-# registers, like every cell of release 1.3, stay where they are.
-set channel [open [file join $wp_dir 8_wp_route.cells] r]
+# The patch's combinational cells and buffers, and the cells that an
+# earlier round added, may be sized and moved. The patch's registers, like
+# every cell of release 1.3, stay where they are.
+set channel [open [file join $wp_dir $session_name.cells] r]
 set patch [dict create]
 foreach name [split [string trim [read $channel]] "\n"] {
   dict set patch $name 1
@@ -65,7 +77,7 @@ proc net_pins {net} {
 # them beside the patch's new wires, which add coupling, are left to repair
 # too. Lowering the limit to find nets within the margin instead changed
 # the constraints that repair then timed.
-set slew_report [file join $reports_dir eco_wp_fix_slew.txt]
+set slew_report [file join $reports_dir eco_wp_fix${fix_round}_slew.txt]
 report_check_types -max_slew -violators > $slew_report
 set slew_nets [dict create]
 set channel [open $slew_report r]
@@ -77,7 +89,7 @@ foreach line [split [read $channel] "\n"] {
   }
 }
 close $channel
-puts "Repair round: [dict size $slew_nets] nets over the slew limit"
+puts "Repair round $fix_round: [dict size $slew_nets] nets over the slew limit"
 
 set held_net_names {}
 set net_before [dict create]
@@ -100,7 +112,7 @@ foreach net [[block] getNets] {
 }
 set held_nets [get_nets $held_net_names]
 set_dont_touch $held_nets
-puts "Repair round: [dict size $patch] patch cells, [dict size $net_before] nets open to repair"
+puts "Repair round $fix_round: [dict size $patch] patch cells, [dict size $net_before] nets open to repair"
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -168,7 +180,7 @@ dict for {name entry} $before {
     }
   }
 }
-puts "Repair round: cells new, resized or moved [llength $changed], removed [llength $removed]"
+puts "Repair round $fix_round: cells new, resized or moved [llength $changed], removed [llength $removed]"
 if {[llength $moved]} {
   error "cells outside the patch changed: [lrange $moved 0 9]"
 }
@@ -195,8 +207,8 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "Repair round: nets routed again [dict size $touched]"
-set channel [open [file join $reports_dir eco_wp_fix_nets.txt] w]
+puts "Repair round $fix_round: nets routed again [dict size $touched]"
+set channel [open [file join $reports_dir eco_wp_fix${fix_round}_nets.txt] w]
 puts $channel [join [lsort [dict keys $touched]] "\n"]
 close $channel
 global_route -end_incremental
@@ -204,12 +216,22 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 # Routes, antennas and fill
 # ----------------------------------------------------------------------------
-set hold_all_nets 1
-route_released $touched eco_wp_fix
-filler_placement $fill_cells
-global_connect
-check_placement
-
-write_db [file join $wp_dir 8_wp.odb]
-write_def [file join $wp_dir 8_wp.def]
-write_verilog [file join $wp_dir 8_wp.v]
+route_released $touched eco_wp_fix$fix_round
+if {$fix_round == 1} {
+  write_db [file join $wp_dir 8_wp_fix.odb]
+  write_def [file join $wp_dir 8_wp_fix.def]
+  set channel [open [file join $wp_dir 8_wp_fix.cells] w]
+  foreach inst [[block] getInsts] {
+    if {[dict exists $patch [$inst getName]] || ![dict exists $before [$inst getName]]} {
+      puts $channel [$inst getName]
+    }
+  }
+  close $channel
+} else {
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  write_db [file join $wp_dir 8_wp.odb]
+  write_def [file join $wp_dir 8_wp.def]
+  write_verilog [file join $wp_dir 8_wp.v]
+}

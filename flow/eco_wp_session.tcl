@@ -4,7 +4,8 @@
 
 # The caller sets session_stage: "start" opens release 1.3's final layout
 # with its sign-off parasitics and the patch plan, "route" opens the ECO's
-# routed layout with the parasitics extracted from it. The session has both
+# routed layout with the parasitics extracted from it, and "fix" the layout
+# of the first repair round with the parasitics extracted from its routes. The session has both
 # sign-off modes at every corner, the layout's parasitics, the helpers of
 # the ECO scripts and the routing procedure.
 
@@ -26,6 +27,12 @@ switch -- $session_stage {
     set session_spefs [file join $wp_dir route_parasitics]
     set session_name  8_wp_route
     set session_title "ECO routes, extracted"
+  }
+  fix {
+    set session_db    [file join $wp_dir 8_wp_fix.odb]
+    set session_spefs [file join $wp_dir fix_parasitics]
+    set session_name  8_wp_fix
+    set session_title "Routes of the first repair round, extracted"
   }
   default {
     error "unknown session stage $session_stage"
@@ -161,8 +168,6 @@ foreach {layer adjustment} $route_adjustments {
 # ----------------------------------------------------------------------------
 # Every trunk is held as special wiring through the routes and released
 # after them, so no trunk wire changes
-set hold_all_nets 0
-
 proc route_released {touched label} {
   global reports_dir antenna_rounds antenna_diode antenna_margin trunk_layers
   set ::trunk_nets [trunk_nets]
@@ -236,8 +241,9 @@ proc route_released {touched label} {
     dict set trunk_names [$net getName] 1
   }
   # Nets into a macro pin are held too, since the kit's slew limit on
-  # those pins leaves no room for a longer route, and in the repair round,
-  # which releases few nets, so is every other net
+  # those pins leaves no room for a longer route. Holding every untouched
+  # net as well left the repair round's route at 2,392 violations where
+  # the patch crosses the crowded region (trial r31 J)
   set ::held_clock_nets {}
   set free_clock_nets 0
   foreach net [[block] getNets] {
@@ -245,7 +251,7 @@ proc route_released {touched label} {
         || [dict exists $trunk_names [$net getName]]} {
       continue
     }
-    set clock $::hold_all_nets
+    set clock 0
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal] && ([[$iterm getMTerm] getSigType] eq "CLOCK"
                                        || [[[$iterm getInst] getMaster] isBlock])} {

@@ -9,10 +9,7 @@ WP_ROUTE_DB   := $(WP_BUILD)/8_wp_route.odb
 WP_ROUTE_DEF  := $(WP_BUILD)/8_wp_route.def
 WP_ROUTE_SPEF := $(WP_BUILD)/route_parasitics
 WP_ROUTE_SPEFS := $(foreach corner,ss tt ff,$(WP_ROUTE_SPEF)/8_wp_route_$(corner).spef)
-WP_FIX_DB     := $(WP_BUILD)/8_wp_fix.odb
-WP_FIX_DEF    := $(WP_BUILD)/8_wp_fix.def
 WP_FIX_SPEF   := $(WP_BUILD)/fix_parasitics
-WP_FIX_SPEFS  := $(foreach corner,ss tt ff,$(WP_FIX_SPEF)/8_wp_fix_$(corner).spef)
 WP_SESSION    := flow/eco_wp_session.tcl $(LATE_SETTINGS) flow/trunks.tcl tools/route_hook.tcl tools/route_check.tcl
 START_NETLIST := $(BUILD)/7_eco.v
 START_SPEFS   := $(foreach corner,ss tt ff,$(BUILD)/parasitics/7_eco_$(corner).spef)
@@ -85,29 +82,31 @@ $(WP_ROUTE_SPEF)/8_wp_route_%.spef: $(WP_ROUTE_DB) checks/corner_session.tcl
 	REPORT_CORNER=$* REPORT_DEF=$(WP_ROUTE_DEF) REPORT_SPEF_DIR=$(WP_ROUTE_SPEF) \
 	  $(CHECK_TOOL) checks/corner_session.tcl > $(WP_LOGS)/extract_route_$*.log 2>&1
 
-# First repair round on the extracted routes, and routes of the changed nets
+# Repair rounds on extracted routes, each on the routes of the one before,
+# until a round finds nothing to repair or the last round
+# (flow/eco_wp_fix.tcl) fills the layout and writes it as 8_wp. Each
+# round's routes are extracted at the three corners as the checks do.
 $(WP_STAMPS)/fix.sha256: $(WP_ROUTE_SPEFS) FORCE
-	$(call stamp,$(WP_ROUTE_DB) $(WP_ROUTE_SPEFS) $(WP_PLAN) flow/eco_wp_fix.tcl $(WP_SESSION),$(PNR_VERSION) $(PNR))
+	$(call stamp,$(WP_ROUTE_DB) $(WP_ROUTE_SPEFS) $(WP_PLAN) flow/eco_wp_fix.tcl $(WP_SESSION) checks/corner_session.tcl,$(PNR_VERSION) $(PNR))
 
-$(WP_FIX_DB): $(WP_STAMPS)/fix.sha256
+$(WP_DB): $(WP_STAMPS)/fix.sha256
 	@mkdir -p $(WP_LOGS)
-	IRX_WP_ROUND=1 $(PNR) flow/eco_wp_fix.tcl 2>&1 | tee $(WP_LOGS)/8_wp_fix.log; test $${PIPESTATUS[0]} -eq 0
-
-$(WP_FIX_DEF): $(WP_FIX_DB)
-
-$(WP_FIX_SPEF)/8_wp_fix_%.spef: $(WP_FIX_DB) checks/corner_session.tcl
-	@mkdir -p $(WP_LOGS)
-	rm -f $@
-	REPORT_CORNER=$* REPORT_DEF=$(WP_FIX_DEF) REPORT_SPEF_DIR=$(WP_FIX_SPEF) \
-	  $(CHECK_TOOL) checks/corner_session.tcl > $(WP_LOGS)/extract_fix_$*.log 2>&1
-
-# Second repair round on the first's extracted routes, its routes and fill
-$(WP_STAMPS)/fix2.sha256: $(WP_FIX_SPEFS) FORCE
-	$(call stamp,$(WP_FIX_DB) $(WP_FIX_SPEFS) $(WP_PLAN) flow/eco_wp_fix.tcl $(WP_SESSION),$(PNR_VERSION) $(PNR))
-
-$(WP_DB): $(WP_STAMPS)/fix2.sha256
-	@mkdir -p $(WP_LOGS)
-	IRX_WP_ROUND=2 $(PNR) flow/eco_wp_fix.tcl 2>&1 | tee $(WP_LOGS)/8_wp_fix2.log; test $${PIPESTATUS[0]} -eq 0
+	rm -rf $(WP_DB) $(WP_BUILD)/8_wp_fix* $(WP_FIX_SPEF)
+	round=1; while [ ! -f $(WP_DB) ]; do \
+	  IRX_WP_ROUND=$$round $(PNR) flow/eco_wp_fix.tcl > $(WP_LOGS)/8_wp_fix$$round.log 2>&1 \
+	    || { tail -20 $(WP_LOGS)/8_wp_fix$$round.log; exit 1; }; \
+	  grep '^Repair round' $(WP_LOGS)/8_wp_fix$$round.log; \
+	  if [ ! -f $(WP_DB) ]; then \
+	    test -f $(WP_BUILD)/8_wp_fix$$round.odb || { echo "round $$round wrote no layout"; exit 1; }; \
+	    for corner in ss tt ff; do \
+	      REPORT_CORNER=$$corner REPORT_DEF=$(WP_BUILD)/8_wp_fix$$round.def REPORT_SPEF_DIR=$(WP_FIX_SPEF) \
+	        $(CHECK_TOOL) checks/corner_session.tcl > $(WP_LOGS)/extract_fix$${round}_$$corner.log 2>&1 & \
+	    done; \
+	    for corner in ss tt ff; do wait -n || exit 1; done; \
+	    for corner in ss tt ff; do test -s $(WP_FIX_SPEF)/8_wp_fix$${round}_$$corner.spef || exit 1; done; \
+	  fi; \
+	  round=$$((round + 1)); \
+	done
 
 $(WP_DEF) $(WP_NETLIST): $(WP_DB)
 

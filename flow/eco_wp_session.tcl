@@ -5,7 +5,8 @@
 # The caller sets session_stage: "start" opens release 1.3's final layout
 # with its sign-off parasitics and the patch plan, "route" opens the ECO's
 # routed layout with the parasitics extracted from it, and "fix" the layout
-# of the first repair round with the parasitics extracted from its routes. The session has both
+# of the repair round before fix_round with the parasitics extracted from
+# its routes. The session has both
 # sign-off modes at every corner, the layout's parasitics, the helpers of
 # the ECO scripts and the routing procedure.
 
@@ -29,10 +30,10 @@ switch -- $session_stage {
     set session_title "ECO routes, extracted"
   }
   fix {
-    set session_db    [file join $wp_dir 8_wp_fix.odb]
+    set session_name  8_wp_fix[expr {$fix_round - 1}]
+    set session_db    [file join $wp_dir $session_name.odb]
     set session_spefs [file join $wp_dir fix_parasitics]
-    set session_name  8_wp_fix
-    set session_title "Routes of the first repair round, extracted"
+    set session_title "Routes of repair round [expr {$fix_round - 1}], extracted"
   }
   default {
     error "unknown session stage $session_stage"

@@ -101,8 +101,24 @@ proc worst_setup {} {
 # limit, most of them beside the patch's new wires, which add coupling, are
 # left to repair too. Lowering the limit to find nets within the margin
 # instead changed the constraints that repair then timed.
+#
+# Under the functional mode's case analysis the session gives the nets of
+# the test inputs no slew, where sign-off reads them: in the first release
+# run of 1.5 a scan enable net that the router had lengthened read 0.325 ns
+# here and 1.040 ns in sign-off. So the functional mode takes the test
+# inputs as free while slew is judged and repaired; each mode's case
+# analysis holds again for setup and hold.
+set test_inputs [get_ports {scan_en test_mode}]
+proc free_test_inputs {} {
+  unset_case_analysis $::test_inputs
+}
+proc hold_test_inputs {} {
+  set_case_analysis 0 $::test_inputs
+}
+free_test_inputs
 set slew_report [file join $reports_dir eco_wp_fix${fix_round}_slew.txt]
 report_check_types -max_slew -max_capacitance -violators > $slew_report
+hold_test_inputs
 set slew_nets [dict create]
 set channel [open $slew_report r]
 foreach line [split [read $channel] "\n"] {
@@ -148,7 +164,9 @@ if {!$clean} {
   # Repair
   pad_clock_cells
   global_route -start_incremental
+  free_test_inputs
   repair_design -slew_margin $fix_slew_margin -cap_margin $fix_slew_margin
+  hold_test_inputs
   repair_timing -setup -setup_margin $fix_setup_margin
 
   # Repair can stop short on its cost rule while endpoints still miss, as in

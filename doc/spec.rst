@@ -1586,18 +1586,25 @@ only when the content of its inputs changes. Its steps are listed below.
    global route, against both sign-off modes at every corner, with the
    margins of section 16.5.
 7. The nets whose pins changed are routed again, with all 373 trunk nets
-   held as fixed special wiring. Antenna repair and its route follow, the
-   trunks are released, and the routed layout is written before fill
-   (``8_wp_route``).
+   held as fixed special wiring, and so are the untouched clock nets and
+   nets into a macro pin, except those over cells that the step
+   released. Antenna repair and its route follow, the trunks are released,
+   and the routed layout is written before fill (``8_wp_route``).
 8. The routes of ``8_wp_route`` are extracted at ss, tt and ff as the checks
    extract them. A repair round (``flow/eco_wp_fix.tcl``) times that layout
    on those parasitics in both sign-off modes and repairs slew,
    capacitance, setup and hold on the patch's combinational cells alone,
    with the margins of section 16.5. Every other cell, the 16 new
    registers included, is locked and dont_touch, and so is every net that
-   joins no patch cell. The nets whose pins or cells changed are routed
-   again with the trunks held as in step 7, and fill is placed before the
-   layout is written.
+   joins no patch cell, except start nets over the slew or capacitance
+   limit, which repair may buffer. The nets whose pins or cells changed are
+   routed again with the trunks, clock nets and macro-pin nets held as in
+   step 7.
+9. The router may reroute untouched nets around the new wires, so the
+   round's routes are extracted again and another round follows, until a
+   round finds no pin over the slew or capacitance limit and no scene that
+   misses setup or hold, or until the sixth round. That round places fill
+   and writes the layout (``8_wp``).
 
 A comparison of every trunk net's wiring with release 1.3 follows the stage
 and fails on any trunk net that changed, went missing or was added. It was
@@ -1748,6 +1755,12 @@ setup and resized 4 cells, which read +0.111 ns on its estimates, and the
 sign-off command measured +0.0998 ns on the final routes, no data slew over
 the limit and 136.43 ps as the worst clock pin slew at tt.
 
+For release 1.5 the repair rounds keep a slew and capacitance margin of 40%
+as well, because a patch buffer's net of trial r31 H rose from under 0.8 ns
+of slew on its estimates to 1.264 ns routed. The rounds repeat on each
+round's extracted routes (section 16.2, step 9), since the router moves
+untouched start nets while it routes the changed ones.
+
 16.6 Sign-off goals
 -------------------
 
@@ -1759,28 +1772,31 @@ tree. Only what those items flag is excepted, each with its reason. These
 are the removed start cells and the 16 new clock sinks. Every own check of
 release 1.3 runs on the layout of revision B as well, together with the
 equivalence of the ECO netlist with the patched RTL and the trunk wiring
-comparison of section 16.2. The goals of ``irx_wp`` are derived from the
-trial r29, checked by the sign-off command's frozen and goal checks, and
-listed below.
+comparison of section 16.2. The goals of ``irx_wp`` are derived from
+release 1.5's trial r31 D, checked by the sign-off command's frozen and goal
+checks, and listed below with the figures of the release run.
 
-+------------------------------+----------------+----------+
-| Goal                         | Limit          | r29      |
-+==============================+================+==========+
-| cells added                  |            415 |      377 |
-+------------------------------+----------------+----------+
-| cells removed                |             30 |       27 |
-+------------------------------+----------------+----------+
-| start cells moved            |              0 |        0 |
-+------------------------------+----------------+----------+
-| nets rerouted                |          1,970 |    1,792 |
-+------------------------------+----------------+----------+
++------------------------------+----------------+----------+----------+
+| Goal                         | Limit          | r31 D    | r34      |
++==============================+================+==========+==========+
+| cells added                  |          2,600 |    2,307 |    2,287 |
++------------------------------+----------------+----------+----------+
+| cells removed                |            980 |      890 |      890 |
++------------------------------+----------------+----------+----------+
+| start cells moved            |              0 |        0 |        0 |
++------------------------------+----------------+----------+----------+
+| nets rerouted                |         10,700 |    9,693 |    9,714 |
++------------------------------+----------------+----------+----------+
 
-Each limit is a maximum, about 10% above r29, so that a small change of
-repair passes while a patch that grows towards whole cones (about 1,700
-cells added and 850 removed) fails. The frozen check counts every net whose
-wiring changed as rerouted, the neighbours that the router moved included,
-so that goal lies well above the 796 nets that the two steps release. No start
-cell may move, because start cells are locked through legalization.
+Each limit is a maximum, about 10% above r31 D, so that a small change of
+repair passes while a patch that grows towards whole cones of the rate
+repair (2,924 cells copied in trial r31 A) fails. The removed cells are the
+66 registers of the response builder's output register, the gates of the
+old cones and the buffers of scan paths that the chain repair bypasses. The
+frozen check counts every net whose wiring changed as rerouted, the
+neighbours that the router moved included, so that goal lies well above the
+nets that the steps release. No start cell may move, because start cells
+are locked through legalization.
 
 16.7 Verification
 -----------------
@@ -1859,11 +1875,20 @@ own. The steps of section 16.2 gain the following.
   start cell. Without it a ``nor3_1`` drove 0.226 pF at 10.4 ns of slew.
 - The nets behind a redriven net now carry later signals through start
   cells, so repair may buffer them in both repair steps.
+- A net of a macro pin's driver chain (one that drives a macro input, or
+  drives a cell that does) is taken for a cut net only where every copy of
+  that net is one, and then through a buffer beside its driver, held or
+  not. Taken directly, one such net raised the slew at an SRAM address pin
+  from 0.0234 to 0.04213 ns at tt (``runs/r32_repair_rounds.rst``).
+- A clock net whose sinks were all removed registers is removed, and its
+  driver, a leaf buffer of the frozen clock tree, keeps its output open.
+  This is ``clock_leaf_536``, whose 2 sinks were flops of the removed
+  output register.
 
-The trial r31 gave the figures below.
+The release run r34 gave the figures below.
 
 +------------------------------------------------+------------+
-| Figure                                         | r31        |
+| Figure                                         | r34        |
 +================================================+============+
 | changed sinks                                  | 16         |
 +------------------------------------------------+------------+
@@ -1871,15 +1896,18 @@ The trial r31 gave the figures below.
 +------------------------------------------------+------------+
 | cells copied from the patched netlist          | 958        |
 +------------------------------------------------+------------+
-| buffers beside start-cell drivers              | 517        |
+| buffers beside start-cell drivers              | 518        |
 +------------------------------------------------+------------+
 | start cells removed                            | 890        |
 +------------------------------------------------+------------+
-| cells new or resized, first step               | 1,747      |
+| cells new or resized, first step               | 1,748      |
 +------------------------------------------------+------------+
-| nets routed again, first step                  | 3,278      |
+| nets routed again, first step                  | 3,279      |
 +------------------------------------------------+------------+
-| nets routed again, repair round                | 1,597      |
+| nets routed again, repair rounds 1 to 3        | 1,614, 93  |
+|                                                | and 28     |
++------------------------------------------------+------------+
+| repair rounds until one found nothing          | 4          |
 +------------------------------------------------+------------+
 
 The core chains hold 2,034 and 2,035 flops after the rebalance (section

@@ -125,6 +125,14 @@ the stage that gives the figure. Each run has a record in this folder.
 +-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
 | r30 | release 1.4 run, 52ee595      | sign-off    | +0.0998  | 0        | +0.082   | -        | 0   | 62,174 placed          |
 +-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r31 | ECO trials A-I, release 1.5   | partial     | +0.128   | -        | -        | -        | -   | 2,307 added (D)        |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r32 | ECO trials J-M, release 1.5   | partial     | +0.118   | 0        | +0.070   | -        | -   | 2,299 added (L)        |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r33 | release 1.5 run, a366cf3      | sign-off    | +0.118   | 0        | +0.070   | -        | 0   | 63,282 placed          |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
+| r34 | release 1.5 run, d706a0a      | sign-off    | +0.1196  | 0        | +0.066   | -        | 0   | 63,248 placed          |
++-----+-------------------------------+-------------+----------+----------+----------+----------+-----+------------------------+
 
 Synthesis slack is timed with ideal clocks and with high-fanout nets still
 unbuffered, so it is far more pessimistic than a layout figure. The global
@@ -170,3 +178,14 @@ electrical, clocks, frozen and goal checks only; its overflow is that of the
 repair round's incremental global route (``runs/r29_repair_round.rst``).
 r30 is the release run of release 1.4 on a clean checkout of commit
 52ee595; it signed release 1.3 and revision B off (``runs/r30_release.rst``).
+r31 and r32 are the trials of release 1.5's ECO stage; their WNS, hold and
+cell counts come from the sign-off command's slack and frozen checks on
+trials D and L, and their overflow was not read
+(``runs/r31_repair_trials.rst``, ``runs/r32_repair_rounds.rst``). r33 is
+the first release run of release 1.5 on a clean checkout of commit a366cf3
+with release 1.3's build folder copied in; its sign-off failed on 7 slew
+pins of one scan enable net (``runs/r33_release.rst``). r34 is the release
+run of release 1.5 on a clean checkout of commit d706a0a, with release
+1.3's build folder and r33's stages before the repair rounds copied in; it
+signed revision B off and wrote the ``irx_wp`` rows of ``signoff.csv``
+(``runs/r34_release.rst``).

@@ -11,25 +11,45 @@ one flat hardened level on sky130hd with ten sky130 SRAM macros.
 
 ![Routed layout of irx revision B](doc/irx_wp_layout.png)
 
-The routed layout of revision B (release run r30), drawn by `flow/image.tcl` at a
-resolution of 5 um a pixel from the DEF of trial r29, which r30 rebuilt byte
-for byte (sha256 55a3bc69...b365). Release 1.3's layout is `doc/irx_layout.png`.
+The routed layout of revision B in release 1.5 (release run r34), drawn by
+`flow/image.tcl` at a resolution of 5 um a pixel from r34's final DEF
+(sha256 7316c420...2e05). Release 1.3's layout is `doc/irx_layout.png`.
 
 ## Status
 
-**Release 1.5 (revision B with three repairs), not signed off.** Commits
-c4d391e to this one repair three defects of release 1.4 (interface
+**Release 1.5 (revision B with three repairs), signed off.** Release 1.5 is
+commit d706a0a. It repairs three defects of release 1.4 (interface
 specification, section 9.2): a link reset between a packet's last beat and
 its window verdict hung the request path, the response stream idled between
 packets of more than 8 beats (0.843 of the link cycles at 64 bytes, now
-1.000 in the bench at 16 to 256 bytes), and APB read data could be cleared
-under the acknowledge at a core reset. The bench (`irx_wp` bench, coverage
-and mutant checks) passes on the repaired RTL and fails on release 1.4's.
-The ECO layout is open: the best trial, r31 H, passed equivalence, frozen,
-clocks, slack, DRC and LVS in earlier trials but failed the electrical check
-on 14 data slew pins and one SRAM address pin (`runs/r31_repair_trials.rst`,
-`signoff/pending`). Release 1.4 below is therefore still the last signed-off
-revision B, with the defects listed.
+1.000 at 16 to 256 bytes), and APB read data could be cleared under the
+acknowledge at a core reset. The RTL and bench changes are the patches
+`eco/rtl_repair.patch` and `eco/bench_repair.patch`, applied after revision
+B's; the bench fails on release 1.4's RTL and passes on the repaired RTL.
+The layout is an ECO on release 1.3's final layout, as for release 1.4: the
+changed cones are copied back to nets proved equal, the 66 flops of the
+response builder's output register are removed and 69 nets driven anew, and
+repair rounds on the extracted routes repeat until one finds nothing to
+repair (design specification, sections 16.2 and 16.8). Its release run r34
+(`make THREADS=8 SIGNOFF_FLAGS=--record signoff-wp` on a clean checkout of
+exactly d706a0a, `runs/r34_release.rst`) gave **SIGNOFF PASS (29 passed)**, and
+every own check on its layout passed (equivalence of the ECO netlist with the patched RTL, trunk report and trunk comparison with release 1.3, transition and clock reports at ss, tt and ff, scan chain list and scan shift through all 8 chains, four-state, NREAD latency, atomic rate and the hand-off views with their checks); `make signoff-wp` ended with status 0 and `signoff/pending` holds no row. r34 started from release 1.3's build folder (final DEF sha256
+a8cc10b6...cac3, byte for byte r20's) and took the patched synthesis, the
+cone plan and the ECO stage's first step from the first release run r33 at
+a366cf3, whose inputs to those stages are the same; the content stamps
+confirmed it and ran only the repair rounds again. r33 had failed on 7 slew
+pins of one scan enable net that the repair rounds could not see under the
+functional mode's case analysis (`runs/r33_release.rst`).
+
+**Release 1.4 (revision B), signed off, superseded.** Release 1.4 is commit
+52ee595, signed off by its release run r30 (`runs/r30_release.rst`), with
+the three defects above. Revision B adds a write-protect bit to each
+inbound window (interface specification, revision B, section 9.1), made as
+an ECO on release 1.3's final layout: the RTL and testbench changes are
+patches in `eco/` that make applies to a copy, a scripted stage copies the
+changed cones of the patched synthesis into the layout, and
+`signoff/irx_wp.toml` signs it off with the same locked limits and a
+`[frozen]` table (design specification, section 16).
 
 **Release 1.3, signed off.** Release 1.3 is commit 3eb09a1, and its release
 run r20 signs it off: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a
@@ -45,52 +65,32 @@ folder, gave `1_synth.v`, `3_place.def`, `4_cts.def`, `4_skew.def`,
 the ECO round is sha256 a8cc10b6fdbdb4cfb5fc5c3b493c15b5b9fb1cab8ff72f19a3dd6337d916cac3
 (`make THREADS=8 release-checksums`), as in r20.
 
-**Release 1.4 (revision B), signed off.** Revision B adds a
-write-protect bit to each inbound window (interface specification, revision
-B, section 9.1). It is made as an ECO on release 1.3's final layout: the
-RTL and testbench changes are patches in `eco/` that make applies to a copy,
-a scripted stage copies the changed cones of the patched synthesis into the
-layout, cut at nets proved equal, with every start cell locked and every
-trunk held, repairs the patch once more on its extracted routes, and
-`signoff/irx_wp.toml` signs it off with the same locked limits and a
-`[frozen]` table (design specification, section 16). Release 1.4 is commit
-52ee595. Its release run r30 (`make signoff THREADS=8
-SIGNOFF_FLAGS=--record` on a clean checkout of exactly that commit with an
-empty build folder, `runs/r30_release.rst`) signed release 1.3 off again
-(**SIGNOFF PASS, 28 passed**, final DEF byte for byte r20's) and gave for
-revision B **SIGNOFF PASS (29 passed)**; every own check on both layouts passed (equivalence of the ECO netlist with
-the patched RTL, trunk comparison with release 1.3 and trunk report,
-transition and clock reports at ss, tt and ff, scan chain list and scan
-shift through all 8 chains, four-state, NREAD latency, atomic rate and the
-hand-off views with their checks), and `make signoff` ended with status 0.
-
-The first release run of release 1.4, r27 at commit 19b5449
-(`runs/r27_release.rst`), had failed for revision B: a solver comparison of
-the cone script timed out under load, so the cone was copied further back
-(110 start cells removed instead of 27), and three clock pins of a weak
-clock gate copy of window 13 were at 165.8 ps against 150 ps at tt. Three
-changes answer these misses (`runs/r29_repair_round.rst`):
-
-- the cone script bounds each comparison by the solver's resource count
-  instead of time and writes its input in a fixed order, so the plan is the
-  same on any load (runs at different loads and hash seeds, and r30, gave
-  the same plan and the same solver work, 40 million units at most against
-  a bound of 2,000 million);
-- each new register takes, among its window's clock gate copies near it,
-  the one with the least clock pin slew;
-- the routed patch is extracted at ss, tt and ff and repaired once more on
-  those parasitics, with every other cell locked (`flow/eco_wp_fix.tcl`).
-
-r30's ECO layout is byte for byte that of the trial r29. `signoff/pending`
-holds no row.
-
 Known weaknesses:
 
-- Revision B's setup margin at ss is +0.0998 ns in r30 (+0.063 ns in r27, +0.021 ns in r23), on a path of the patch
-  (`window.window[0].code[2]` to `window.stage_error[2]`), where release 1.3
-  had +0.142 ns. The patch's error code goes through a copy of part of the
-  window compare, because synthesis merged the window selection with the
-  end match and no net of the layout carries the selection alone.
+- Revision B's setup margin at ss is +0.1196 ns in r34, on a path of the
+  patch (`window.window[0].code[2]` to `window.stage_error[2]`), where
+  release 1.3 had +0.142 ns. The patch's error code goes through a copy of
+  part of the window compare, because synthesis merged the window selection
+  with the end match and no net of the layout carries the selection alone.
+- Release 1.5's margins are thin in three places: the worst clock pin slew
+  at tt is 149.66 ps against 150 ps, the worst data slew at ss 0.976 ns
+  against 1.0 ns, and hold at ff +0.066 ns (+0.082 ns in release 1.4).
+- Release 1.5's ECO is large for an ECO: 2,287 cells added, 890 removed
+  and 9,714 nets rerouted, 518 of the added cells being buffers beside
+  start-cell drivers of cut nets, because the rate repair changes the data
+  of about 2,000 register inputs and repair can't size a start cell.
+- The router moves untouched nets of release 1.3 around the ECO's new
+  wires, which raised their slew by up to 0.6 ns; the repair rounds catch
+  this on extracted routes, and in r34 the fourth round found nothing. A
+  layout whose sixth round still finds misses would be written with them,
+  and sign-off would show them.
+- `clock_leaf_536`, a `clkbuf_8` of the frozen clock tree whose two sinks
+  were flops of the removed output register, stays in place with its output
+  open, since the frozen tree keeps its cells; it still switches with the
+  core clock.
+- The repair rounds judge and repair slew with the test inputs free in the
+  functional mode, since the session gives nets under case analysis no
+  slew, and hold them again for setup and hold.
 - The ECO's 32 buffers on the rebalanced scan wires follow straight lines
   from the new last flops to the chain output paths, up to 1.8 mm for chain
   2.
@@ -141,45 +141,45 @@ Known weaknesses:
 ## Targets and results
 
 The figures below come from the release run r20 for release 1.3 and from
-the release run r30 and the own checks on its layout for revision B (release 1.4);
-r27's and r23's figures, where they differ, are in `runs/r30_release.rst` and
-`runs/r27_release.rst`. Runs
-and their records are in `runs/`.
+the release run r34 and the own checks on its layout for revision B in
+release 1.5; release 1.4's figures (r30) are in `runs/r30_release.rst` and
+r34's comparison with them in `runs/r34_release.rst`. Runs and their
+records are in `runs/`.
 
-| Target | Required | Release 1.3 (r20) | Revision B (r30) |
+| Target | Required | Release 1.3 (r20) | Release 1.5, revision B (r34) |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C with aging derate | 12.5 ns, slack >= 0 | +0.142 ns (worst into `payload.space_flag`) | +0.0998 ns (worst into `window.stage_error[2]`) |
-| Link and APB clocks, setup at ss | 16 ns, 40 ns | +1.526 ns, +9.127 ns (own clock report) | +1.527 ns, +9.125 ns (own clock report) |
-| Hold at ss, tt, ff | slack >= 0 | +0.419, +0.181, +0.082 ns | +0.419, +0.181, +0.082 ns |
-| Shift mode, 20 MHz | slack >= 0 | +20.22 ns setup, +0.082 ns hold | +20.21 ns setup, +0.082 ns hold |
-| Data transition | 1.0 ns | 0.885 ns worst at ss, 0 over | 0.885 ns worst at ss, 0 over; tt 0.554, ff 0.382 ns |
-| Clock transition | 0.5 ns (clock pins 150 ps at tt in sign-off) | 0.424 ns at ss, 0.261 tt, 0.186 ff | 0.424 ns at ss, 0.261 tt, 0.186 ff (own report); worst clock pin 136.43 ps at tt (sign-off) |
+| Core clock, setup at ss 1.60 V 100 C with aging derate | 12.5 ns, slack >= 0 | +0.142 ns (worst into `payload.space_flag`) | +0.1196 ns (worst into `window.stage_error[2]`) |
+| Link and APB clocks, setup at ss | 16 ns, 40 ns | +1.526 ns, +9.127 ns (own clock report) | +1.527 ns, +9.126 ns (own clock report) |
+| Hold at ss, tt, ff | slack >= 0 | +0.419, +0.181, +0.082 ns | +0.422, +0.151, +0.066 ns |
+| Shift mode, 20 MHz | slack >= 0 | +20.22 ns setup, +0.082 ns hold | +20.24 ns setup, +0.066 ns hold |
+| Data transition | 1.0 ns | 0.885 ns worst at ss, 0 over | 0.976 ns worst at ss, 0 over; tt 0.611, ff 0.427 ns (own report) |
+| Clock transition | 0.5 ns (clock pins 150 ps at tt in sign-off) | 0.424 ns at ss, 0.261 tt, 0.186 ff | 0.438 ns at ss, 0.268 tt, 0.190 ff (own report); worst clock pin 149.66 ps at tt (sign-off) |
 | Max fanout, capacitance | 16, Liberty limits | 0 violations | 0 violations |
-| Core-clock skew | 0.6 ns | 0.524 ss, 0.362 tt, 0.264 ff | 0.524 ss, 0.362 tt, 0.264 ff (own report on 12,291 sinks) |
-| Core-clock insertion delay | under 3.5 ns | 2.702 to 3.226 ss, 1.473 to 1.835 tt, 0.984 to 1.248 ff | 2.702 to 3.226 ss, 1.473 to 1.835 tt, 0.984 to 1.248 ff |
+| Core-clock skew | 0.6 ns | 0.524 ss, 0.362 tt, 0.264 ff | 0.502 ss, 0.345 tt, 0.253 ff (own report on 12,225 sinks); 0.465 ns (sign-off) |
+| Core-clock insertion delay | under 3.5 ns | 2.702 to 3.226 ss, 1.473 to 1.835 tt, 0.984 to 1.248 ff | 2.744 to 3.247 ss, 1.499 to 1.844 tt, 0.999 to 1.252 ff |
 | Clock trunks on met3 and met4 at double width | none off the rule | 0 wires off on 373 trunk nets | 0 wires off on 373 trunk nets; wiring of all 373 trunk nets identical to r20 |
-| Static IR drop per rail, fed at the strap ends | 3%, block share 1.5% | 1.01% (18.2 mV) on VGND, 0.96% (17.4 mV) on VPWR | 1.01% (18.2 mV) |
-| Power on the workload (estimate) | none set | 154.4 mW, of it 91.7 mW in the SRAMs and 26.4 mW in the clock network | 154.4 mW, of it 91.7 mW in the SRAMs and 26.4 mW in the clock network |
+| Static IR drop per rail, fed at the strap ends | 3%, block share 1.5% | 1.01% (18.2 mV) on VGND, 0.96% (17.4 mV) on VPWR | 1.01% (18.1 mV) |
+| Power on the workload (estimate) | none set | 154.4 mW, of it 91.7 mW in the SRAMs and 26.4 mW in the clock network | 153.5 mW, of it 91.7 mW in the SRAMs and 26.4 mW in the clock network |
 | 256-byte SWRITE on the link | 32 cycles | 32 | 32 |
 | 256-byte NREAD response data | 32 cycles | 32 | 32 |
-| NREAD latency, ingress to egress FIFO | 11 core cycles | 10 (header written in cycle 9) | 10 (header written in cycle 9) |
+| Sustained response stream, back-to-back NREADs of 16 to 256 bytes | one beat a link cycle while responses wait | 0.843 of the link cycles at 64 bytes (release 1.4's RTL, whose response path is release 1.3's) | 1.000 at 16, 32, 64, 128 and 256 bytes (bench) |
+| NREAD latency, ingress to egress FIFO | 11 core cycles | 10 (header written in cycle 9) | 9 (header written in cycle 8) |
 | Atomics per bank | one every 3 cycles | 3 | 3 |
 | Outline | die area at most 7,209,200 um2 | 5,651.10 x 1,275.68 um, 7,208,995 um2 | same (frozen) |
-| Utilization | 46% at the freeze | 49.3% after the ECO round's legalization | 49.0% (sign-off count) |
-| Placed instances | about 36,000 (estimate) | 61,820 at tracker depth 16 | 62,174 (sign-off count) |
-| ECO size (goals of `irx_wp`) | cells added at most 415, removed at most 30, moved 0, nets rerouted at most 1,970 (from r29) | - | 377 added, 27 removed, 0 moved, 1,792 nets rerouted (r27: 325, 110, 0, 1,608; r23: 333, 27, 0, 1,638) |
-| Scan chains | 8, balanced within 2 | 2,042 and 2,043 (core), 1,303, 91 | 2,045 and 2,046 (core), 1,303, 91; chain check passed, scan shift through all 8 chains passed |
+| Utilization | 46% at the freeze | 49.3% after the ECO round's legalization | 49.1% (sign-off count) |
+| Placed instances | about 36,000 (estimate) | 61,820 at tracker depth 16 | 63,248 (sign-off count) |
+| ECO size (goals of `irx_wp`) | cells added at most 2,600, removed at most 980, moved 0, nets rerouted at most 10,700 (from r31 D) | - | 2,287 added, 890 removed, 0 moved, 9,714 nets rerouted |
+| Scan chains | 8, balanced within 2 | 2,042 and 2,043 (core), 1,303, 91 | 2,034 and 2,035 (core), 1,303, 91; chain check passed, scan shift through all 8 chains passed |
 | DRC, LVS, antenna | clean | 0 markers, clean, 0 nets | 0 markers, clean, 0 nets |
-| Equivalence with the RTL | proven | placed (CI) and final netlists EQUIVALENT | ECO netlist EQUIVALENT to the patched RTL (eqcheck; sign-off equivalence and RTL checks pass) |
-| Mutants, coverage | 85% and 70%, 90% | mutant and coverage checks pass | 30 of 30 and 20 of 20 control; 100% lines and branches |
+| Equivalence with the RTL | proven | placed (CI) and final netlists EQUIVALENT | ECO netlist EQUIVALENT to the patched RTL (own equivalence job); sign-off equivalence and RTL checks pass |
+| Mutants, coverage | 85% and 70%, 90% | mutant and coverage checks pass | 30 of 30 caught and 20 of 20 in control logic (one more control mutant equivalent); 100% lines and branches |
 | Hand-off views | built and checked | GDS, LEF abstract (409 pins), Liberty at ss, tt and ff, netlists, SPEF and stand-alone SDC per mode and corner, each checked | same views from the ECO layout, each checked; timing views within 0.005 ns of sign-off |
 
 Paths and power through the SRAMs rest on their typical-only views, so those
 figures are estimates. Global-route overflow is not a target (its limit reads
-none); r20 read 2,244 tracks on 2,054 gcell edges, and the ECO stage's
-incremental route of r23 read 451 tracks on 366 edges; in r30 the repair
-round's incremental route left 4 gcell edges 4 tracks over (the first ECO
-step's was not read).
+none); r20 read 2,244 tracks on 2,054 gcell edges. r34's repair rounds
+routed 1,614, 93 and 28 nets again by incremental global routes whose
+overflow was not read.
 
 ## Building and testing
 

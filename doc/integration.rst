@@ -594,7 +594,9 @@ so those figures are estimates.
 Revision B adds write protection to the windows and is made as an ECO on the
 final layout of release 1.3 (design specification, section 16). The
 sections above describe release 1.3 and hold for revision B except where
-this section says otherwise. Their figures are those of r20.
+this section says otherwise. Their figures are those of r20. Release 1.5
+makes revision B with three repairs of release 1.4 (interface
+specification, section 9.2), which change no port, pin or register.
 
 10.1 Chip top
 -------------
@@ -608,23 +610,26 @@ hold for both revisions.
 10.2 Scan chains
 ----------------
 
-The chains keep their pins, clocks and order of domains, and each core chain
-grows by 2 or 3 flops. The lengths of both revisions are listed below.
+The chains keep their pins, clocks and order of domains. In release 1.5
+each core chain is 8 or 9 flops shorter than in release 1.3, because the 66
+flops of the response builder's output register are gone and the 16
+write-protect flops joined. The lengths of release 1.3 and of revision B in
+release 1.5 (r34) are listed below.
 
 +--------+----------------+--------------+--------------+
-| Chain  | Clock          | Release 1.3  | Revision B   |
+| Chain  | Clock          | Release 1.3  | Release 1.5  |
 +========+================+==============+==============+
-|      0 | ``core_clk``   |        2,043 |        2,045 |
+|      0 | ``core_clk``   |        2,043 |        2,034 |
 +--------+----------------+--------------+--------------+
-|      1 | ``core_clk``   |        2,042 |        2,045 |
+|      1 | ``core_clk``   |        2,042 |        2,034 |
 +--------+----------------+--------------+--------------+
-|      2 | ``core_clk``   |        2,043 |        2,046 |
+|      2 | ``core_clk``   |        2,043 |        2,035 |
 +--------+----------------+--------------+--------------+
-|      3 | ``core_clk``   |        2,042 |        2,045 |
+|      3 | ``core_clk``   |        2,042 |        2,034 |
 +--------+----------------+--------------+--------------+
-|      4 | ``core_clk``   |        2,043 |        2,045 |
+|      4 | ``core_clk``   |        2,043 |        2,034 |
 +--------+----------------+--------------+--------------+
-|      5 | ``core_clk``   |        2,042 |        2,045 |
+|      5 | ``core_clk``   |        2,042 |        2,034 |
 +--------+----------------+--------------+--------------+
 |      6 | ``link_clk``   |        1,303 |        1,303 |
 +--------+----------------+--------------+--------------+
